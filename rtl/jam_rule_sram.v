@@ -1,0 +1,34 @@
+module jam_rule_sram (
+    input  wire         clk,
+    input  wire         enable,
+    input  wire         write,
+    input  wire [7:0]   address,
+    input  wire [127:0] write_data,
+    output wire [127:0] read_data
+);
+
+    // the shared write data bus is timed as a multicycle path, so check it holds around every write
+    reg         write_before;
+    reg [127:0] write_data_before;
+
+    always @(posedge clk) begin
+        write_before <= write;
+        write_data_before <= write_data;
+    end
+
+    always @(posedge clk) begin
+        if (write_before | write) begin
+            assert (write_data === write_data_before);
+        end
+    end
+
+    fakeram_256x128 u_ram (
+        .rd_out  (read_data),
+        .addr_in (address),
+        .we_in   (write),
+        .wd_in   (write_data),
+        .clk     (clk),
+        .ce_in   (enable)
+    );
+
+endmodule
