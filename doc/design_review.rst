@@ -60,7 +60,7 @@ lists them).
        CRC, so the far end checked a template dword as the CRC.
      - serious
      - The CRC mark is a tag class, so end-of-frame inserts anchor on the CRC
-       dword and land before it. A data insert after the mark in a
+       dword and land before it. An insert after the mark in a
        recomputed frame is refused and counted.
      - bench run ``crc``
    * - R6
@@ -153,7 +153,7 @@ lists them).
      - A core reset shorter than two pclk periods could be missed by pclk,
        leaving the APB port waiting forever.
      - serious
-     - The core-in-reset flag is stretched to at least 10 clk_core cycles and
+     - The core-in-reset flag is stretched to 32 clk_core cycles and
        the core side takes no request while it is set; the transfer ends
        with an error.
      - bench run ``reset``: a 1 ns core reset during a read and a write

@@ -63,9 +63,11 @@ Receive and transmit
 ``rx_data`` takes one 20-bit word every clk_core cycle and ``tx_data`` gives
 one. After reset the transmitter sends IDLE codewords. Codeword lock on receive
 takes at least 20 codewords; the transmitter then takes the receive phase once,
-and every codeword received after that is sent a fixed 50 cycles after it
-arrived (first bit to first bit), with edits applied. The bench measures this
-figure. While the core is in reset, ``rx_data`` is ignored and ``tx_data`` is
+and a codeword received after that is sent 50 cycles after it arrived (first
+bit to first bit) while the slip FIFO is at its nominal level. An insert, or an
+edit that makes the packer start a packet with IDLE, delays the stream by up to
+one codeword until the slip FIFO has dropped as much fill. The bench measures
+the latency. While the core is in reset, ``rx_data`` is ignored and ``tx_data`` is
 zero.
 
 Triggers
@@ -100,7 +102,7 @@ A transfer ends with an error, and does nothing, when:
 - its address is not in the map below, or a rule register is for a rule at or
   beyond RULES;
 - an entry command names a target that does not exist;
-- the core is in reset, or has left reset less than 10 clk_core cycles before.
+- the core is in reset, or has left reset less than 32 clk_core cycles before.
 
 Writes to read-only registers are ignored without error, except the counters,
 which a write clears. Reads of unused bits return 0.
@@ -228,8 +230,8 @@ insert while an insert runs            refused and counted in INSERT_REFUSED; th
                                        dword passes unchanged
 insert without room in the slip FIFO   refused and counted; the dword passes
                                        unchanged
-data insert after the CRC mark in a    refused and counted
-frame marked for recomputation
+insert after the CRC mark in a frame   refused and counted
+marked for recomputation
 slip FIFO full                         the dword is lost and counted in
                                        DWORD_LOST
 slip FIFO short at a packet            IDLE fills the packet
@@ -252,7 +254,7 @@ logic behind it is in reset.
 A core reset (``rst_core_n`` low) alone resets the lock, the rule states, the
 configuration registers and the counters, and keeps the SRAM contents. While it
 lasts, ``rx_data`` and ``trig_in`` are ignored and ``tx_data`` and
-``trig_out`` are zero. The core-in-reset flag stays set for at least 10
+``trig_out`` are zero. The core-in-reset flag stays set for 32
 clk_core cycles after the release, and an APB transfer in that time ends with
 an error and does nothing. A transfer in flight when the core reset arrives
 ends with an error; a write that had already reached the core may have taken

@@ -304,10 +304,13 @@ insert is in progress from its acceptance until the skid buffer is empty again.
 An insert proposal is refused, counted, and its dword passed unchanged when:
 
 - another insert is in progress;
-- the slip FIFO level plus the run length plus 16 would exceed 64, the room
-  kept for the skid buffer and one codeword in flight;
-- it is a data insert after the CRC mark and before or at EOF in a frame that is
-  marked for recomputation, because the CRC has already been sent.
+- the slip FIFO level, as it stood in the cycle before, plus the run length
+  plus 16 would exceed 64, the room kept for the skid buffer and one codeword
+  in flight;
+- it is anchored after the CRC mark and up to and including EOF in a frame
+  that is marked for recomputation (or by a rule that asks for recomputation),
+  because the CRC has already been sent. The run's contents are read only
+  after the decision, so this holds for primitive runs too.
 
 An end-of-frame insert in a frame with recomputation is therefore anchored on
 the CRC dword (tag class data with the CRC mark): it lands before the CRC, and
@@ -451,8 +454,10 @@ for another transfer, and after a core reset the core side starts only on a new
 toggle value, so a transfer is never replayed.
 
 The core-in-reset flag is taken from the last stage of the core's reset tree
-and stretched to at least 10 clk_core cycles, longer than two pclk periods, so
-that pclk always sees it. While it is set the core side takes no request and
+and stretched to 32 clk_core cycles, so that pclk always sees it and any
+request or toggle change that was in flight when pclk saw it reaches the core
+while it is still set (a flag of 10 cycles, just over two pclk periods, left a
+request arriving after the flag had cleared). While it is set the core side takes no request and
 the pclk side ends any transfer with an error.
 
 Memories

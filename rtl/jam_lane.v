@@ -1,5 +1,5 @@
 module jam_lane #(
-    parameter RULES = 16
+    parameter RULES = 20
 ) (
     input  wire        clk_core,
     input  wire        rst_core_n,
