@@ -1,0 +1,139 @@
+# Synthesis runs in gatesyn, floorplan and placement in laypnr, pictures in OpenROAD.
+# Each stage keeps a stamp of the content of its inputs and reruns only when that content changes.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_DIR := build/flow
+SYNTH_DIR := $(FLOW_DIR)/synth
+FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+PLACE_DIR := $(FLOW_DIR)/place
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+SDC_FUNC := constraints/jam_lane_func.sdc
+SDC_SHIFT := constraints/jam_lane_shift.sdc
+
+SYNTH_NETLIST := $(SYNTH_DIR)/jam_lane.v
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/jam_lane.odb
+PLACE_DB := $(PLACE_DIR)/jam_lane.odb
+PLACE_DEF := $(PLACE_DIR)/jam_lane.def
+PLACE_PICTURE := $(PLACE_DIR)/jam_lane.png
+CTS_DIR := $(FLOW_DIR)/cts
+CTS_DB := $(CTS_DIR)/jam_lane.odb
+CTS_DEF := $(CTS_DIR)/jam_lane.def
+ROUTE_DIR := $(FLOW_DIR)/route
+ROUTE_DB := $(ROUTE_DIR)/jam_lane.odb
+ROUTE_DEF := $(ROUTE_DIR)/jam_lane.def
+
+# write-if-changed stamp: $(1) files whose content counts, $(2) settings
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: content-stamps
+content-stamps:
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) content-stamps
+	$(call content_stamp,$(SYNTH_INPUTS),rules=$(RULES) $(shell $(GATESYN) --version))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	OUT_DIR=$(SYNTH_DIR) RULES=$(RULES) THREADS=$(THREADS) SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" \
+	    $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/cells.py --usage $(SYNTH_DIR)/cell_usage.rpt > $(SYNTH_DIR)/cells.rpt
+	@cat $(SYNTH_DIR)/cells.rpt
+
+FLOORPLAN_INPUTS := $(SDC_FUNC) flow/setup.tcl flow/floorplan.tcl flow/floorplan_checks.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) $(FLOORPLAN_INPUTS) content-stamps
+	$(call content_stamp,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS),$(shell $(LAYPNR) -version))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
+	OUT_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) THREADS=$(THREADS) \
+	    $(LAYPNR) -exit -log $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	@cat $(FLOORPLAN_DIR)/floorplan.rpt
+
+# Each mode's constraints are read on the floorplan, and --no-guess stops at a name that matches nothing.
+$(FLOORPLAN_DIR)/constraints_%.ok: constraints/jam_lane_%.sdc $(FLOORPLAN_DB) flow/constraints.tcl tools/hooks/constraints_run.tcl
+	FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$< THREADS=$(THREADS) CONSTRAINTS_RUN_TCL=tools/hooks/constraints_run.tcl \
+	    $(LAYPNR) --no-guess -exit -log $(FLOORPLAN_DIR)/constraints_$*.log flow/constraints.tcl > /dev/null \
+	    || { tail -20 $(FLOORPLAN_DIR)/constraints_$*.log; exit 1; }
+	@touch $@
+
+PLACE_INPUTS := $(SDC_FUNC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl tools/hooks/place_settings.tcl tools/hooks/place_reports.tcl
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) $(FLOORPLAN_DIR)/constraints_func.ok $(FLOORPLAN_DIR)/constraints_shift.ok \
+                         $(PLACE_INPUTS) content-stamps
+	$(call content_stamp,$(FLOORPLAN_DIR)/jam_lane.def $(PLACE_INPUTS),$(shell $(LAYPNR) -version))
+
+$(PLACE_DB) $(PLACE_DEF) &: $(PLACE_DIR)/inputs.sha
+	OUT_DIR=$(PLACE_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$(SDC_FUNC) THREADS=$(THREADS) \
+	    PLACE_SETTINGS_TCL=tools/hooks/place_settings.tcl PLACE_REPORTS_TCL=tools/hooks/place_reports.tcl \
+	    $(LAYPNR) -exit -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	@head -6 $(PLACE_DIR)/place.rpt
+
+CTS_INPUTS := $(SDC_FUNC) flow/setup.tcl flow/cts.tcl flow/clock_report.tcl tools/hooks/repair_settings.tcl
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DB) $(CTS_INPUTS) content-stamps
+	$(call content_stamp,$(PLACE_DEF) $(CTS_INPUTS),$(shell $(LAYPNR) -version))
+
+$(CTS_DB) $(CTS_DEF) &: $(CTS_DIR)/inputs.sha
+	OUT_DIR=$(CTS_DIR) PLACE_DB=$(PLACE_DB) SDC=$(SDC_FUNC) THREADS=$(THREADS) CORNERS="slow fast" \
+	    REPAIR_SETTINGS_TCL=tools/hooks/repair_settings.tcl \
+	    $(LAYPNR) -exit -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -E "mean_arrival" $(CTS_DIR)/clocks.rpt
+
+ROUTE_INPUTS := $(SDC_FUNC) flow/setup.tcl flow/route.tcl flow/timing_report.tcl flow/clock_report.tcl \
+                tools/hooks/repair_settings.tcl
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DB) $(ROUTE_INPUTS) content-stamps
+	$(call content_stamp,$(CTS_DEF) $(ROUTE_INPUTS),$(shell $(LAYPNR) -version))
+
+$(ROUTE_DB) $(ROUTE_DEF) &: $(ROUTE_DIR)/inputs.sha
+	OUT_DIR=$(ROUTE_DIR) CTS_DB=$(CTS_DB) SDC=$(SDC_FUNC) THREADS=$(THREADS) CORNERS="slow fast" \
+	    REPAIR_SETTINGS_TCL=tools/hooks/repair_settings.tcl \
+	    $(LAYPNR) -exit -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@cat $(ROUTE_DIR)/route.rpt
+
+$(PLACE_PICTURE): $(PLACE_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+$(PLACE_DIR)/ir.log: $(PLACE_DB) $(SDC_FUNC) flow/setup.tcl flow/ir.tcl
+	OUT_DIR=$(PLACE_DIR) PLACE_DB=$(PLACE_DB) SDC=$(SDC_FUNC) THREADS=$(THREADS) \
+	    $(LAYPNR) -exit -log $@.new flow/ir.tcl > /dev/null && mv $@.new $@
+	@grep -E '^Net |^Percentage drop' $@
+
+# Each planted fault in tests/cases/sdc_*.sed must stop the constraints check that the placement waits for.
+.PHONY: check-sdc-cases
+check-sdc-cases: $(FLOORPLAN_DB)
+	@mkdir -p $(FLOW_DIR)/cases
+	@for fault in tests/cases/sdc_*.sed; do \
+	    name=$$(basename $$fault .sed); \
+	    sed -f $$fault $(SDC_FUNC) > $(FLOW_DIR)/cases/$$name.sdc; \
+	    if cmp -s $(SDC_FUNC) $(FLOW_DIR)/cases/$$name.sdc; then echo "FAIL  $$name changes nothing"; exit 1; fi; \
+	    if FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$(FLOW_DIR)/cases/$$name.sdc THREADS=$(THREADS) \
+	        CONSTRAINTS_RUN_TCL=tools/hooks/constraints_run.tcl \
+	        $(LAYPNR) --no-guess -exit -log $(FLOW_DIR)/cases/$$name.log flow/constraints.tcl > /dev/null 2>&1; \
+	    then echo "FAIL  constraints check passes $$name"; exit 1; \
+	    else echo "pass  constraints check fails $$name"; fi; \
+	done
+
+# Each planted fault in tests/cases/floorplan_*.tcl must stop the checks that end the floorplan stage.
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(FLOORPLAN_DB)
+	@mkdir -p $(FLOW_DIR)/cases
+	@for fault in tests/cases/floorplan_*.tcl; do \
+	    name=$$(basename $$fault .tcl); \
+	    printf 'source flow/setup.tcl\nread_db %s\nsource %s\nsource flow/floorplan_checks.tcl\n' \
+	        $(FLOORPLAN_DB) $$fault > $(FLOW_DIR)/cases/$$name.tcl; \
+	    if THREADS=$(THREADS) $(LAYPNR) -exit -log $(FLOW_DIR)/cases/$$name.log $(FLOW_DIR)/cases/$$name.tcl > /dev/null 2>&1; \
+	    then echo "FAIL  floorplan checks pass $$name"; exit 1; \
+	    else echo "pass  floorplan checks fail $$name"; fi; \
+	done

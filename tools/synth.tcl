@@ -1,0 +1,55 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out $::env(OUT_DIR)
+file mkdir $out
+
+set_thread_count $::env(THREADS)
+
+# slow corner, RVT first so it sets the units
+foreach vt {RVT LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+}
+
+# cells the flow can not take
+# Flops are limited to DFFHQN, whose scan twin SDFH the layout swaps in after the floorplan. DFFHQx4 has no
+# scan twin. DFFASRHQN stays allowed for the asynchronous clear of the reset synchronizers alone, which stay
+# off the scan chains.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+
+# registers stay as written for the sign-off comparison with the RTL
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Modules of 500 gates and more stay as groups of cells, with logic still optimised across their borders, so
+# that cells carry their unit's path and the floorplan can keep each rule unit beside its SRAM. Smaller
+# modules are flattened: the repeated GF constant multipliers, kept, took a tie cell on every constant input.
+set_keep_hierarchy -all -across -min_size 500
+
+read_rtl -top jam_lane -parameter RULES=$::env(RULES) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+synthesize -stages $out/stages
+
+report_results > $out/results.rpt
+report_cell_usage -flat > $out/cell_usage.rpt
+report_design_area > $out/area.rpt
+report_checks -path_count 20 > $out/paths.rpt
+report_estimate -path_count 4 > $out/estimate.rpt
+write_netlist -flat -paths $out/jam_lane.v
