@@ -1,0 +1,56 @@
+RULES ?= 20
+THREADS ?= 8
+
+include tools/flow.mk
+
+.PHONY: synth floorplan place cts route picture ir early check-floorplan check-slvt check-cases
+
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(FLOORPLAN_DB)
+
+place: $(PLACE_DEF) $(PLACE_PICTURE)
+
+cts: $(CTS_DEF)
+
+route: $(ROUTE_DEF)
+
+picture: $(PLACE_PICTURE)
+
+# static IR drop of the placed grid, from slow-corner power at the default activity and the SRAMs' budgets
+ir: $(PLACE_DIR)/ir.log
+
+# constraints and taps of the placed layout, ahead of routing
+early: $(PLACE_DEF)
+	signoff run signoff/jam_lane.toml --early $(PLACE_DEF)
+
+check-floorplan: $(PLACE_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --netlist $(SYNTH_NETLIST) --place-script flow/place.tcl
+
+check-slvt: $(PLACE_DEF)
+	$(PYTHON) scripts/cells.py --def $(PLACE_DEF) --max-slvt 25
+
+# each own check passes on the placed layout and fails on every fault planted in a copy of it
+check-cases: $(PLACE_DEF)
+	$(PYTHON) scripts/check_cases.py --def $(PLACE_DEF) --netlist $(SYNTH_NETLIST) --place-script flow/place.tcl \
+	    --cases tests/cases --work $(FLOW_DIR)/cases
+
+include tools/equiv.mk
+
+# continuous integration: function, flow to placement, equivalence, early sign-off and own checks
+.PHONY: ci function
+function:
+	signoff run signoff/jam_lane.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+
+ci: function place check-floorplan check-slvt check-cases check-sdc-cases check-floorplan-cases equiv early
+
+include tools/sim.mk
+
+# unit benches of every unit, in Verilator and the four-state simulator
+.PHONY: unit
+unit:
+	tests/unit/rs/run.sh
+	$(MAKE) -C tests/unit/rx all SIM_RUN="$(SIM_RUN)"
+	tests/unit/rule/run.sh
+	tests/unit/tx/run.sh
+	tests/unit/apb/run.sh all 1

@@ -1,0 +1,109 @@
+set_units -time ps -capacitance fF
+
+# clk_core
+set core_period 888.888
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# pclk
+set apb_period 4000
+create_clock -name pclk -period $apb_period [get_ports pclk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 6 [all_clocks]
+
+# functional mode holds the scan controls off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports trig_out*]
+set_max_transition 100 [current_design]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their delays and checks are derated by 10%.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_check -early 1.10 $sram_cells
+set_timing_derate -cell_check -late 1.10 $sram_cells
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set apb_outside [at_mean_arrival pclk]
+
+# receive and transmit
+set_input_delay {*}$core_outside -max 356 [get_ports rx_data*]
+set_input_delay {*}$core_outside -min 0 [get_ports rx_data*]
+set_output_delay {*}$core_outside -max 356 [get_ports tx_data*]
+set_output_delay {*}$core_outside -min 0 [get_ports tx_data*]
+
+# trigger matrix
+set_input_delay {*}$core_outside -max 578 [get_ports trig_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports trig_in*]
+set_output_delay {*}$core_outside -max 578 [get_ports trig_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports trig_out*]
+
+# APB
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 2000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 2000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# scan and test controls, 40% of the period
+# Chain 15 holds the pclk flops, the other chains and the static controls belong to clk_core.
+set core_scan_inputs [get_ports {scan_en test_mode}]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$apb_outside -max [expr {0.4 * $apb_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_outside -max [expr {0.4 * $apb_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
+
+# asynchronous resets
+# Both resets are asserted asynchronously and released through the two-flop synchronizer of their own
+# domain, so the port is bounded to one core period and carries no hold check.
+set reset_ports [get_ports {rst_core_n preset_n}]
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock pclk 0 [get_ports preset_n]
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# A reset port reaches the outputs only through the test mode bypass of its synchronizer, which test_mode holds
+# off here. The gates that merge the bypass with the synchronized reset keep that arc for the timer.
+set_false_path -from $reset_ports -to [all_outputs]
+
+# APB bridge crossing
+# The request and acknowledge pass two-flop synchronizers, and the address, write data and read data are held
+# stable while they cross. Every path between the two clocks is bounded to one core period and carries no
+# hold check.
+set core_launch [all_registers -clock clk_core -clock_pins]
+set core_capture [all_registers -clock clk_core -data_pins]
+set apb_launch [all_registers -clock pclk -clock_pins]
+set apb_capture [all_registers -clock pclk -data_pins]
+set_max_delay $core_period -ignore_clock_latency -from $core_launch -to $apb_capture
+set_false_path -hold -from $core_launch -to $apb_capture
+set_max_delay $core_period -ignore_clock_latency -from $apb_launch -to $core_capture
+set_false_path -hold -from $apb_launch -to $core_capture
+
+# rule SRAM write data
+# The shared entry bus is set one cycle before the write strobe and held one cycle after it (asserted in the
+# RTL), so the write data pins of every rule SRAM get two cycles for setup and the hold check moves back one.
+set rule_srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+set rule_write_data [get_pins -of_objects $rule_srams -filter "lib_pin_name =~ wd_in*"]
+set_multicycle_path 2 -setup -to $rule_write_data
+set_multicycle_path 1 -hold -to $rule_write_data

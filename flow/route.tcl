@@ -1,0 +1,71 @@
+source [file dirname [info script]]/setup.tcl
+set out $::env(OUT_DIR)
+
+read_db $::env(CTS_DB)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
+
+# settings of the layout tool
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+    source $::env(REPAIR_SETTINGS_TCL)
+}
+
+# constraints after the tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# routing layers
+# Signals stay on M2 to M7 under the M8 supply straps. Clock trunks keep to M4 and above, where the tree's
+# estimate put them.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# global route
+global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 100 -verbose
+
+# repair on global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/global_route_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/global_route_hold_paths.rpt
+source [file dirname [info script]]/timing_report.tcl
+timing_report $out/global_route.rpt
+
+# antennas
+# The kit's technology file states no antenna rules, so this finds nothing today and stands for a later kit.
+set antennas [check_antennas -report_file $out/antennas_global.rpt]
+
+# filler
+# Decap and filler cells go in ahead of the detailed route, which then routes around their M1 shapes. Wide
+# decaps keep the count of filler instances low.
+set fillers {}
+foreach vt {R L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${size}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set antennas [check_antennas -report_file $out/antennas.rpt]
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $out/jam_lane.odb
+write_def $out/jam_lane.def
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+timing_report $out/route.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $out/route_setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $out/route_hold_paths.rpt
+source [file dirname [info script]]/clock_report.tcl

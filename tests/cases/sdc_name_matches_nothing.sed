@@ -1,0 +1,1 @@
+s/get_ports rx_data\*/get_ports rx_date*/
