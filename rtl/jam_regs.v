@@ -206,7 +206,8 @@ module jam_regs #(
     wire command_template = command_target == TEMPLATE;
     wire entry_finished = done_lines[command_target];
     wire beat_valid = beat_lines[command_target];
-    wire [31:0] beat_data = data_lines[32*command_target +: 32];
+    wire [1023:0] data_shifted = data_lines >> {command_target, 5'd0};
+    wire [31:0] beat_data = data_shifted[31:0];
     wire [1:0] last_beat = command_template ? 2'd1 : 2'd3;
 
     reg [1:0] beat;
@@ -244,7 +245,12 @@ module jam_regs #(
 
     always @(posedge clk) begin
         if (state == ENTRY && !command_write_bit && beat_valid) begin
-            readback[32*beat +: 32] <= beat_data;
+            case (beat)
+                2'd0: readback[31:0] <= beat_data;
+                2'd1: readback[63:32] <= beat_data;
+                2'd2: readback[95:64] <= beat_data;
+                default: readback[127:96] <= beat_data;
+            endcase
         end else if (entry_start && new_target == TEMPLATE && !request_wdata[31]) begin
             readback[127:64] <= 64'd0;
         end
