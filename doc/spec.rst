@@ -7,8 +7,8 @@ SAS-4 24G link, receives the line from the SerDes as 20-bit words at
 rate. The exerciser carries 32 lanes, one for each direction of 16 links. The
 cross-lane trigger matrix that joins the lanes is outside this block.
 
-The block is one flat level in ASAP7. At the planned rule count of 16 it holds
-about 50,000 standard cells and 18 SRAM macros. Ports and registers are given
+The block is one flat level in ASAP7. With its 20 rule units it holds about
+50,000 standard cells and 22 SRAM macros. Ports and registers are given
 in the jam_lane interface description; this document gives the line format,
 the processing and the budgets.
 
@@ -218,7 +218,7 @@ loss is cut on the line too.
 Rules
 -----
 
-There are RULES rule units, 16 in the planned build (12 to 20 accepted). Each
+There are RULES rule units, 20 in this build (12 to 20 accepted). Each
 owns a 256 x 128 rule SRAM, addressed by the frame offset. An entry holds:
 
 ===========  ===============  =====================================
@@ -491,9 +491,11 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is high, sized for 52%
 starting utilization: the synthesized standard-cell area plus the macro area
-over the core area. With about 7,000 um2 of cells and 23,410 um2 of macros at
-16 rules the core is about 58,500 um2, or 296 x 197 um. The outline is fixed
-from the synthesized area at RTL freeze.
+over the core area. The first synthesis gave 7,563 um2 of cells at 20 rules,
+with 28,436 um2 of macros, so the core is about 69,200 um2, or 324.8 x 216.5 um.
+The outline is fixed from the synthesized area at RTL freeze. The table gives
+the plan's estimates for the accepted rule counts; 20 came nearest 50,000
+cells at the first synthesis.
 
 =====  ====================  ==========  ====================  ============
 RULES  cells (estimate)      core (um)   band between rows     SRAMs a row

@@ -138,7 +138,9 @@ crc        CRC ending packet A with EOF in packet B; a data      R3, R5, S1
            control byte marking slot 1 as data, or by a packet
            of primitives alone; primitives between CRC and EOF;
            refused and accepted data inserts on EOF; a delete
-           with recomputation
+           with recomputation; every primitive one bit away
+           from IDLE, ALIGN, SOF or EOF in every codeword slot
+           inside a frame, with an edit after them
 review     a rule programmed and enabled straight after a core   R1, R6, R11,
            reset in mid-traffic, every counter read after it;    S2, S3
            8-dword inserts proposed on every dword for 14
@@ -184,17 +186,19 @@ figure                      result   limit
 ``latency_cycles``          50       at most 56
 ==========================  =======  ===================
 
+The run lengths below are for the build with 20 rules.
+
 =========  =======  ===================
 run        cycles   Verilator CPU (s)
 =========  =======  ===================
-workload   27,429   1.1
-reset      20,064   0.5
-fec        34,164   1.1
-rules      35,276   1.1
-crc        10,033   0.3
-review     34,069   1.2
-registers  15,407   0.5
-sweep      50,965   1.7
+workload   30,078   1.2
+reset      23,123   0.8
+fec        37,060   1.3
+rules      35,767   1.0
+crc        11,875   0.3
+review     35,191   1.2
+registers  16,916   0.7
+sweep      59,290   1.8
 =========  =======  ===================
 
 Every run also passes from three random starts and from all ones, with the
@@ -206,7 +210,8 @@ copy of the bench: the latency, the trigger pulse cycle, the trigger and
 rule-fire arming limits, the CRC mark look-ahead, the scrambler start of the
 far-end receiver, the replacement formula, the in-progress refusal, the FRAMES
 count, the core-in-reset window, the RULE_STATE done bit, the ID value, the CRC
-polynomial and the zero ``tx_data`` during reset.
+polynomial, the zero ``tx_data`` during reset, and an SOF or EOF code
+recognised one bit away from its value.
 
 Readings of the specification
 -----------------------------
