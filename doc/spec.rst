@@ -125,8 +125,10 @@ CRC without waiting for EOF. It keeps the running CRC of the frame's data dwords
 and marks the data dword that equals it. A data dword equals the running CRC by
 chance once in 2^32, so a mark must be confirmed: the first later dword of the
 frame that is either a data dword or EOF decides. A data dword cancels the mark,
-EOF confirms it, and primitives in between do not decide. Only confirmed marks
-are passed on, to the rules and to the CRC update alike.
+EOF confirms it, and primitives in between do not decide. An SOF that ends the
+frame without EOF leaves the mark undecided, and an undecided mark is
+confirmed. Only confirmed marks are passed on, to the rules and to the CRC
+update alike.
 
 The unpack unit decides a mark from the rest of its codeword where it can. For
 a mark with nothing deciding after it in the codeword, it looks ahead at the
@@ -367,7 +369,10 @@ While receive holds no codeword lock the transmitter sends IDLE codewords (two
 primitive packets of four IDLE each) on its own phase. When codeword lock is
 gained it takes its phase from the receive codeword phase, so the latency is
 fixed. It does so by ending the current codeword early, once, after any whole
-word, and this is the only break in its codeword stream. The far end relocks
+word, and this is the only break in its codeword stream. The scrambler history
+runs on across the break, so the far end cannot descramble the payload of the
+first codeword after it. That codeword carries IDLE, because the first frame
+follows only after this lane's own codeword lock. The far end relocks
 after it before any frame can pass, because codeword lock needs at least 20
 codewords at the far end and the first frame follows only after this lane's own
 codeword lock. While the core is in reset ``tx_data`` is zero.

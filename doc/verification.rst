@@ -170,8 +170,8 @@ in one bit, which the lane must pass on as other primitives.
 In the reset, review and fec runs the line carries only IDLE while the lane
 relocks, and frames start after STATUS shows codeword lock. The far-end
 receiver cannot decode the first codeword after a break in the transmitted
-stream, because the scrambler history across the cut codeword is not
-specified, so no frame is sent into it.
+stream, because the scrambler history runs on across the cut codeword, so no
+frame is sent into it.
 
 Results
 -------
@@ -225,7 +225,8 @@ run depends on the other readings.
   mark rule below another firing rule.
 - A frame is marked for recomputation by any firing rule that asks for it.
   In every run all rules that fire on one dword ask for it alike.
-- An SOF after a pending CRC mark cancels the mark. No run has one.
+- An SOF after a pending CRC mark confirms the mark, as the specification
+  settles. No run has one.
 - Error-tagged dwords leave the frame state, the offset and the running CRC
   unchanged. No run puts an uncorrectable codeword inside a frame.
 - The decoder counters count while the lane hunts.

@@ -808,7 +808,8 @@ package jam_model_pkg;
                     if (!is_data[index]) begin
                         fill_tag[index] = is_fill_value(values[index]);
                         if (same_primitive(values[index], SOF)) begin
-                            if (pending >= 0) pending = -1;
+                            if (pending >= 0) crc_tag[pending] = 1'b1;
+                            pending = -1;
                             sof_tag[index] = 1'b1;
                             frame_tag[index] = 1'b0;
                             frame_ids[index] = 0;
