@@ -3,7 +3,7 @@ THREADS ?= 8
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route picture ir early check-floorplan check-slvt check-cases
+.PHONY: synth floorplan place cts route final picture ir early check-floorplan check-slvt check-cases
 
 synth: $(SYNTH_NETLIST)
 
@@ -15,10 +15,17 @@ cts: $(CTS_DEF)
 
 route: $(ROUTE_DEF)
 
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+
+# the whole flow to GDS, then the whole sign-off, which takes the better part of an hour at this size
+.PHONY: signoff
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/jam_lane.toml -j $(THREADS)
+
 picture: $(PLACE_PICTURE)
 
-# static IR drop of the placed grid, from slow-corner power at the default activity and the SRAMs' budgets
-ir: $(PLACE_DIR)/ir.log
+# static IR drop of the routed grid at the typical corner, from a bounded activity and the SRAMs' budgets
+ir: $(ROUTE_DIR)/ir.log
 
 # constraints and taps of the placed layout, ahead of routing
 early: $(PLACE_DEF)
@@ -40,9 +47,18 @@ include tools/equiv.mk
 # continuous integration: function, flow to placement, equivalence, early sign-off and own checks
 .PHONY: ci function
 function:
-	signoff run signoff/jam_lane.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+	signoff run signoff/jam_lane.toml --only lock,design,bench,mutants --out build/signoff/function -j 6
 
-ci: function place check-floorplan check-slvt check-cases check-sdc-cases check-floorplan-cases equiv early
+# the function checks run beside the flow, which takes the other cores
+ci:
+	$(MAKE) -j 2 function flow-ci
+
+.PHONY: flow-ci
+flow-ci:
+	$(MAKE) place
+	$(MAKE) check-floorplan check-slvt check-cases check-sdc-cases check-floorplan-cases
+	$(MAKE) equiv
+	$(MAKE) early
 
 include tools/sim.mk
 
