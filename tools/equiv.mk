@@ -1,4 +1,5 @@
-# Equivalence of the placed netlist with the RTL, by eqcheck.
+# Equivalence of the placed netlist with the RTL, by eqcheck, in functional mode: the scan outputs, which
+# the layout stitches, are left out of both sides.
 # eqcheck refuses paths through a link and inputs in its working folder, so it runs in the build folder's
 # real path with its inputs one folder below.
 
@@ -13,11 +14,13 @@ EQUIV_BOXES := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/equiv.ok
 
-$(EQUIV_DIR)/equiv.ok: $(PLACE_DB) $(SYNTH_NETLIST) flow/write_netlist.tcl tools/equiv.mk
+$(EQUIV_DIR)/equiv.ok: $(PLACE_DB) $(SYNTH_NETLIST) flow/write_netlist.tcl scripts/drop_output.py tools/equiv.mk
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	LAYOUT_DB=$(PLACE_DB) NETLIST=$(EQUIV_DIR)/in/net.v THREADS=$(THREADS) \
+	LAYOUT_DB=$(PLACE_DB) NETLIST=$(EQUIV_DIR)/layout.v THREADS=$(THREADS) \
 	    $(LAYPNR) -exit -log $(EQUIV_DIR)/write_netlist.log flow/write_netlist.tcl > /dev/null
+	$(PYTHON) scripts/drop_output.py --top jam_lane --port scan_out $(EQUIV_DIR)/layout.v $(EQUIV_DIR)/in/net.v
 	$(GATESYN) ref --top jam_lane $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) \
+	    --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
