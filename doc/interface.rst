@@ -105,7 +105,8 @@ A transfer ends with an error, and does nothing, when:
 - the core is in reset, or has left reset less than 32 clk_core cycles before.
 
 Writes to read-only registers are ignored without error, except the counters,
-which a write clears. Reads of unused bits return 0.
+which a write clears. Reads of unused bits return 0, and a read that the core
+refuses because it is in reset returns 0 with the error.
 
 Registers
 ---------

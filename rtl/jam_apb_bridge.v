@@ -101,9 +101,12 @@ module jam_apb_bridge (
         end
     end
 
+    // a transfer refused while the core is in reset reads zero
     always @(posedge pclk) begin
         if (transfer && issued && answered) begin
             apb_prdata <= answer_rdata;
+        end else if (transfer && !core_ready_seen) begin
+            apb_prdata <= 32'd0;
         end
     end
 
