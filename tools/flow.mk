@@ -1,5 +1,6 @@
-# Synthesis runs in gatesyn, floorplan and placement in laypnr, pictures in OpenROAD.
-# Each stage keeps a stamp of the content of its inputs and reruns only when that content changes.
+# Synthesis runs in gatesyn, floorplan, placement, clock tree and routing in laypnr, pictures in OpenROAD and the
+# GDS merge in KLayout. Each stage keeps a stamp of the content of its inputs and reruns only when that content
+# changes.
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -27,6 +28,10 @@ CTS_DEF := $(CTS_DIR)/jam_lane.def
 ROUTE_DIR := $(FLOW_DIR)/route
 ROUTE_DB := $(ROUTE_DIR)/jam_lane.odb
 ROUTE_DEF := $(ROUTE_DIR)/jam_lane.def
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/jam_lane.def
+FINAL_NETLIST := $(FINAL_DIR)/jam_lane.v
+FINAL_GDS := $(FINAL_DIR)/jam_lane.gds
 
 # write-if-changed stamp: $(1) files whose content counts, $(2) settings
 define content_stamp
@@ -84,7 +89,7 @@ $(CTS_DIR)/inputs.sha: $(PLACE_DB) $(CTS_INPUTS) content-stamps
 	$(call content_stamp,$(PLACE_DEF) $(CTS_INPUTS),$(shell $(LAYPNR) -version))
 
 $(CTS_DB) $(CTS_DEF) &: $(CTS_DIR)/inputs.sha
-	OUT_DIR=$(CTS_DIR) PLACE_DB=$(PLACE_DB) SDC=$(SDC_FUNC) THREADS=$(THREADS) CORNERS="slow fast" \
+	OUT_DIR=$(CTS_DIR) PLACE_DB=$(PLACE_DB) SDC=$(SDC_FUNC) THREADS=$(THREADS) CORNERS="slow typical fast" \
 	    REPAIR_SETTINGS_TCL=tools/hooks/repair_settings.tcl \
 	    $(LAYPNR) -exit -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	@grep -E "mean_arrival" $(CTS_DIR)/clocks.rpt
@@ -96,19 +101,34 @@ $(ROUTE_DIR)/inputs.sha: $(CTS_DB) $(ROUTE_INPUTS) content-stamps
 	$(call content_stamp,$(CTS_DEF) $(ROUTE_INPUTS),$(shell $(LAYPNR) -version))
 
 $(ROUTE_DB) $(ROUTE_DEF) &: $(ROUTE_DIR)/inputs.sha
-	OUT_DIR=$(ROUTE_DIR) CTS_DB=$(CTS_DB) SDC=$(SDC_FUNC) THREADS=$(THREADS) CORNERS="slow fast" \
+	OUT_DIR=$(ROUTE_DIR) CTS_DB=$(CTS_DB) SDC=$(SDC_FUNC) THREADS=$(THREADS) CORNERS="slow typical fast" \
 	    REPAIR_SETTINGS_TCL=tools/hooks/repair_settings.tcl \
 	    $(LAYPNR) -exit -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@cat $(ROUTE_DIR)/route.rpt
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTE_DB) $(ROUTE_DEF) flow/setup.tcl flow/finish.tcl
+	@mkdir -p $(FINAL_DIR)
+	OUT_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DB) THREADS=$(THREADS) \
+	    $(LAYPNR) -exit -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
+
+# the GDS merge runs in KLayout; the macros have no layout in the kit and stay empty cells
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+$(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
+	$(PYTHON) scripts/def_to_gds.py --def $(FINAL_DEF) --top jam_lane --out $@ \
+	    --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	        --gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,--lef $(PLATFORM)/lef/$(macro).lef) \
+	    --allow-empty '^fake(ram|regfile)_'
 
 $(PLACE_PICTURE): $(PLACE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
-$(PLACE_DIR)/ir.log: $(PLACE_DB) $(SDC_FUNC) flow/setup.tcl flow/ir.tcl
-	OUT_DIR=$(PLACE_DIR) PLACE_DB=$(PLACE_DB) SDC=$(SDC_FUNC) THREADS=$(THREADS) \
+$(ROUTE_DIR)/ir.log: $(ROUTE_DB) $(SDC_FUNC) flow/setup.tcl flow/ir.tcl
+	OUT_DIR=$(ROUTE_DIR) IR_DB=$(ROUTE_DB) SDC=$(SDC_FUNC) THREADS=$(THREADS) CORNERS=typical \
 	    $(LAYPNR) -exit -log $@.new flow/ir.tcl > /dev/null && mv $@.new $@
-	@grep -E '^Net |^Percentage drop' $@
+	@cat $(ROUTE_DIR)/ir.rpt
 
 # Each planted fault in tests/cases/sdc_*.sed must stop the constraints check that the placement waits for.
 .PHONY: check-sdc-cases
