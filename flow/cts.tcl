@@ -17,8 +17,7 @@ set_wire_rc -clock -layer M5
 
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the flops that drive
-# and capture them. Their clock pins leave the net here and join the nearest leaf of their own register tree
-# once it is built, so that they stand at the registers' latency.
+# and capture them. Their clock pins leave the net here and hang on the register tree once it is built.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_clocks {}
@@ -26,7 +25,9 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            lappend macro_clocks [list $iterm [$iterm getNet]]
+            set pins [expr {[dict exists $macro_clocks $inst pins] ? [dict get $macro_clocks $inst pins] : {}}]
+            dict set macro_clocks $inst root [$iterm getNet]
+            dict set macro_clocks $inst pins [concat $pins [list $iterm]]
             $iterm disconnect
         }
     }
@@ -37,20 +38,19 @@ foreach inst [$block getInsts] {
 # the SRAM's clock pin and is held there through the tree, which would else take it back to its registers. The
 # tree then balances those registers through the longer way, and the SRAM hangs on a short branch of its own.
 set moved_gates {}
-foreach pair $macro_clocks {
-    lassign $pair iterm root
-    foreach driver [$root getITerms] {
+dict for {macro clock} $macro_clocks {
+    set pin_box [[lindex [dict get $clock pins] 0] getBBox]
+    foreach driver [[dict get $clock root] getITerms] {
         set gate [$driver getInst]
         if {[$driver getIoType] eq "OUTPUT" && [string match ICG* [[$gate getMaster] getName]]} {
-            set pin_box [$iterm getBBox]
-            if {[[$iterm getInst] getOrient] eq "MY"} {
+            if {[$macro getOrient] eq "MY"} {
                 set x [expr {[$pin_box xMax] + 3 * $dbu}]
             } else {
                 set x [expr {[$pin_box xMin] - 3 * $dbu - [[$gate getMaster] getWidth]}]
             }
             $gate setLocation [expr {int($x)}] [$pin_box yCenter]
             lappend moved_gates $gate
-            puts "[$gate getName] moves beside [[$iterm getInst] getName]"
+            puts "[$gate getName] moves beside [$macro getName]"
         }
     }
 }
@@ -61,18 +61,25 @@ foreach gate $moved_gates {
 
 # clock trees
 # Every register on a port path must stand within 30 ps of its clock's mean arrival. With -max_skew 0 the tree
-# is balanced without skew on purpose, and later timing repair keeps it as built.
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 0 -no_inverters
+# is balanced without skew on purpose, and later timing repair keeps it as built. SLVT buffers cut the
+# insertion delay by a tenth against LVT. Port paths pay the 5% derate on all of it, and with LVT the trigger
+# inputs needed four hold buffers, which left 12 ps of setup slack.
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -max_skew 0 -no_inverters
 
 foreach gate $moved_gates {
     $gate setPlacementStatus PLACED
 }
 
-# SRAM clock pins on the leaves
-# A leaf is a net of the tree below the SRAM's own clock net, through buffers only, that reaches a register.
-foreach pair $macro_clocks {
-    lassign $pair iterm root
-    set leaves {}
+# SRAM clock branches
+# An SRAM clock pin loads as much as fifty flops, so each SRAM gets a buffer of its own, a sibling of the
+# nearest leaf buffer of its register tree (through buffers only below its own clock net), placed at its clock
+# pin. Where no leaf stands within 30 um (the template SRAM), the buffer hangs on the tree's root beside the
+# gate instead.
+dict for {macro clock} $macro_clocks {
+    set root [dict get $clock root]
+    set pins [dict get $clock pins]
+    set pin_box [[lindex $pins 0] getBBox]
+    set nearest ""
     set nets [list $root]
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -87,45 +94,54 @@ foreach pair $macro_clocks {
                 incr sinks
             }
         }
-        if {$sinks} {
-            lappend leaves $net
-        }
-    }
-    if {![llength $leaves]} {
-        error "no leaf below [$root getName] for [[$iterm getInst] getName]"
-    }
-    set pin_box [$iterm getBBox]
-    set nearest ""
-    foreach leaf $leaves {
-        foreach driver [$leaf getITerms] {
+        if {!$sinks} continue
+        foreach driver [$net getITerms] {
             if {[$driver getIoType] ne "OUTPUT"} continue
             lassign [[$driver getInst] getLocation] x y
             set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
             if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance $leaf]
+                set nearest [list $distance [$driver getInst]]
             }
         }
     }
-    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {[lindex $nearest 0] <= 30 * $dbu} {
-        $iterm connect [lindex $nearest 1]
-        puts [format "%s on %s, %.1f um from its driver" $pin_name [[lindex $nearest 1] getName] \
-            [expr {[lindex $nearest 0] / double($dbu)}]]
-        continue
+    if {$nearest eq ""} {
+        error "no leaf below [$root getName] for [$macro getName]"
     }
-
-    # A gated tree whose registers stand far from their SRAM (the template SRAM) gives the SRAM a buffer of its
-    # own beside the gate, so that the long wire does not delay the gate's other leaves.
-    $iterm connect $root
-    foreach driver [$root getITerms] {
-        if {[$driver getIoType] eq "OUTPUT"} {
-            lassign [[$driver getInst] getLocation] x y
+    lassign $nearest distance leaf
+    if {$distance <= 30 * $dbu} {
+        set parent [[$leaf findITerm A] getNet]
+        set cell [[$leaf getMaster] getName]
+        if {[$macro getOrient] eq "MY"} {
+            set x [expr {[$pin_box xMax] + 2 * $dbu}]
+        } else {
+            set x [expr {[$pin_box xMin] - 4 * $dbu}]
+        }
+        set y [$pin_box yCenter]
+    } else {
+        set parent $root
+        set cell BUFx12_ASAP7_75t_SL
+        foreach driver [$root getITerms] {
+            if {[$driver getIoType] eq "OUTPUT"} {
+                lassign [[$driver getInst] getLocation] x y
+            }
         }
     }
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pin_name] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clkbuf_macro -net_name clknet_macro
-    puts [format "%s on a buffer of its own at %.1f %.1f" $pin_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # the register file's second clock pin joins the new branch
+    set first [lindex $pins 0]
+    $first connect $parent
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins "[$macro getName]/[[$first getMTerm] getName]"] \
+        -location $location -buffer_name clkbuf_macro -net_name clknet_macro
+    foreach iterm [lrange $pins 1 end] {
+        $iterm connect [$first getNet]
+    }
+    foreach iterm $pins {
+        if {[$iterm getNet] eq "NULL" || [$iterm getNet] eq $parent} {
+            error "[$macro getName]/[[$iterm getMTerm] getName] is not on its clock branch"
+        }
+    }
+    puts [format "%s on a %s at %.1f %.1f um fed from %s, nearest leaf %s %.1f um away" [$macro getName] $cell \
+        {*}$location [$parent getName] [$leaf getName] [expr {double($distance) / $dbu}]]
 }
 
 # constraints again
@@ -135,7 +151,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# timing repair at both corners
+# timing repair at every corner
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 

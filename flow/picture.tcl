@@ -9,4 +9,5 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 read_def $::env(PICTURE_DEF)
 
 # cells and macros, with the supply grid left out
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

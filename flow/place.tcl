@@ -15,9 +15,8 @@ if {[info exists ::env(PLACE_SETTINGS_TCL)]} {
     source $::env(PLACE_SETTINGS_TCL)
 }
 
-# The RS encoder's XOR trees switch with the scrambled data, and packed at the default density they drew the
-# grid's worst drop (6.8% in the estimate of flow/ir.tcl). Four empty sites on each side of its cells brought
-# that to 4.4%.
+# Four empty sites on each side of the RS encoder's cells spread its XOR trees. Without them its paths from
+# the scrambler became the worst of the routed layout (+33 against +57 ps) and hold took 634 more buffers.
 set_placement_padding -instances [get_cells u_transmit.u_rs_encoder.*] -left 4 -right 4
 
 # global placement
@@ -28,6 +27,9 @@ global_placement -timing_driven -density 0.45 -overflow 0.05 -keep_resize_below_
 
 # scan chains by location
 source [file dirname [info script]]/scan_stitch.tcl
+
+# A buffer stands at every port that switches, scan ports included, so that no port meets logic directly.
+buffer_ports -inputs -outputs
 write_db $out/global_place.odb
 write_def $out/global_place.def
 
@@ -58,10 +60,14 @@ detailed_placement
 
 # electrical repair
 # Signal nets are held to 80 ps of transition here, 20% inside the 100 ps of the constraints, so that the
-# 80 ps limit of the ECO revision needs little further repair. scan_en and test_mode are constant in func mode
-# and would keep their thousands of loads unbuffered without -case_ports.
+# 80 ps limit of the ECO revision needs little further repair. scan_en and test_mode are constant in both modes,
+# and the repair passes over constant nets, whose slew sign-off still checks. Their case analysis is lifted for
+# this repair alone.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -case_ports
+set scan_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $scan_controls
+repair_design -slew_margin 20
+set_case_analysis 0 $scan_controls
 
 # setup repair
 repair_timing -setup -setup_margin 0

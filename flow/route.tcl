@@ -27,7 +27,10 @@ global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 
 # repair on global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
+set scan_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $scan_controls
 repair_design -slew_margin 20
+set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement

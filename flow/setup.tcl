@@ -20,7 +20,7 @@ if {[llength $corners] > 1} {
     define_corners {*}$corners
 }
 foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     foreach vt {RVT LVT SLVT} {
         read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz

@@ -17,6 +17,8 @@ BAND_MIN = 25.0
 TAP_REACH = 30.0
 RULE_LOCALITY = 0.75
 TOP_SIGNAL_LAYER = 7
+CHAINS = 16
+CHAIN_BALANCE = 1.1
 RULE_SRAM = "fakeram_256x128"
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
@@ -342,6 +344,83 @@ def main():
                 reached.add(inst)
     unreached = [cell["name"] for cell in scan if cell["name"] not in reached]
     report.check("scan enable", not unreached, f"{len(reached)} SE pins on scan_en, {len(unreached)} elsewhere {unreached[:3]}")
+
+    # scan chains, from scan_in to scan_out through SI and QN
+    scan_names = {cell["name"] for cell in scan}
+
+    def clock_port(inst):
+        net = pin_net.get((inst, "CLK"))
+        for _ in range(64):
+            terms = loads.get(net, [])
+            ports = [pin for owner, pin in terms if owner == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [(owner, pin) for owner, pin in terms if pin in ("Y", "GCLK")]
+            if not drivers:
+                return None
+            owner, pin = drivers[0]
+            net = pin_net.get((owner, "CLK" if pin == "GCLK" else "A"))
+        return None
+
+    def reached_loads(net):
+        # loads of a net and of the buffers and inverters behind it, with the inversions on the way
+        found, frontier, seen = [], [(net, 0)], set()
+        while frontier:
+            net, inversions = frontier.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in loads.get(net, []):
+                master = masters.get(inst, "")
+                if pin == "A" and master.startswith(("BUF", "HB")):
+                    frontier.append((pin_net.get((inst, "Y")), inversions))
+                elif pin == "A" and master.startswith(("INV", "CKINV")):
+                    frontier.append((pin_net.get((inst, "Y")), inversions + 1))
+                else:
+                    found.append((inst, pin, inversions))
+        return found
+
+    chained = {}
+    chain_faults = []
+    lengths = []
+    for chain in range(CHAINS):
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        flops = []
+        inversions = 0
+        while True:
+            reached = reached_loads(net)
+            ends = [extra for inst, pin, extra in reached if (inst, pin) == ("PIN", f"scan_out[{chain}]")]
+            following = [(inst, extra) for inst, pin, extra in reached if pin == "SI" and inst in scan_names]
+            if ends and not following:
+                inversions += ends[0]
+                break
+            if len(following) != 1 or following[0][0] in chained:
+                net = None
+                break
+            chained[following[0][0]] = chain
+            flops.append(following[0][0])
+            inversions += following[0][1] + 1
+            net = pin_net.get((following[0][0], "QN"))
+        if net is None:
+            chain_faults.append(f"chain {chain} breaks after {len(flops)} flops")
+            continue
+        clock = "pclk" if chain == CHAINS - 1 else "clk_core"
+        foreign = [flop for flop in flops if clock_port(flop) != clock]
+        if foreign:
+            chain_faults.append(f"chain {chain} holds {len(foreign)} flops of another clock ({foreign[0]})")
+        if flops and ".first_stage" in flops[-1]:
+            chain_faults.append(f"chain {chain} ends on {flops[-1]}")
+        lengths.append(len(flops))
+        print(f"info  {'chain ' + str(chain):<28} {len(flops)} flops on {clock}, "
+              f"{'inverts' if inversions % 2 else 'does not invert'} from scan_in to scan_out")
+    missing = len(scan_names) - len(chained)
+    if missing:
+        chain_faults.append(f"{missing} scan flops on no chain")
+    core_lengths = lengths[:CHAINS - 1]
+    if len(core_lengths) == CHAINS - 1 and max(core_lengths) > CHAIN_BALANCE * min(core_lengths):
+        chain_faults.append(f"clk_core chains range from {min(core_lengths)} to {max(core_lengths)} flops")
+    report.check("scan chains", not chain_faults,
+                 f"{CHAINS} chains, {len(chained)} flops; {'; '.join(chain_faults[:3]) if chain_faults else 'complete'}")
 
     # rule logic beside its SRAM
     worst = None
