@@ -1,0 +1,8 @@
+run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization,source,note
+place-1,place,65.0,0.0,-4.4,,,11163.2,0.571,flow (ideal clocks),scan chains stitched after global placement
+cts-1,cts,41.6,0.0,7.0,,,,,flow (placement wires),SRAM clock pins on the register tree; template SRAM gate moved; -max_skew 0
+route-1,route,41.0,0.0,7.9,0,0,,,signoff --only timing,electrical fails on constant nets and bare ports; clock pin slew 66.9 ps at TT
+route-2,route,28.6,0.0,7.7,0,0,,,signoff --only timing,47 slip FIFO endpoints unconstrained (wclk left off its branch)
+route-3,route,11.8,0.0,8.0,0,0,11359.3,0.574,flow (extracted),LVT clock tree; trigger inputs carry four hold buffers
+route-4,route,95.2,0.0,8.1,0,0,11127,0.575,signoff --only timing and layout,SLVT clock tree; timing and layout pass but power and ir cannot run
+ir-1,route,,,,,,,,flow/ir.tcl,static drop 0.70% VDD and 0.75% VSS at TT with bounded activity; 5.3% with propagated activity
