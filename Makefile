@@ -19,8 +19,10 @@ final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 
 # the whole flow to GDS, then the whole sign-off, which takes the better part of an hour at this size
 .PHONY: signoff
+# with the project's own scan shift and reset checks beside it
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/jam_lane.toml -j $(THREADS)
+	status=0; signoff run signoff/jam_lane.toml -j $(THREADS) || status=$$?; \
+	    $(MAKE) -k scan-shift reset-x || status=1; exit $$status
 
 picture: $(PLACE_PICTURE)
 
@@ -47,7 +49,7 @@ include tools/equiv.mk
 # continuous integration: function, flow to placement, equivalence, early sign-off and own checks
 .PHONY: ci function
 function:
-	signoff run signoff/jam_lane.toml --only lock,design,bench,mutants --out build/signoff/function -j 6
+	signoff run signoff/jam_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
 # the function checks run beside the flow, which takes the other cores
 ci:
@@ -70,3 +72,11 @@ unit:
 	tests/unit/rule/run.sh
 	tests/unit/tx/run.sh
 	tests/unit/apb/run.sh all 1
+
+include tools/dft.mk
+
+# scan shift through every chain and the reset run from X, on the placed and routed netlists
+.PHONY: scan-shift reset-x
+scan-shift: $(SCAN_SHIFT_RESULTS)
+
+reset-x: $(RESET_X_RESULTS)
