@@ -572,6 +572,9 @@ package jam_model_pkg;
         int      trigger_scan [MAX_RULES];
         int      disable_group [MAX_RULES];
 
+        // trigger bits that a rule pulsed in a cycle where no other rule pulsed them
+        bit [7:0] pulsed_alone [MAX_RULES];
+
         // counters since the last clear
         longint  fires [MAX_RULES];
         longint  fires_uncertain [MAX_RULES];
@@ -619,6 +622,7 @@ package jam_model_pkg;
                 fires[rule] = 0;
                 fires_uncertain[rule] = 0;
                 disable_group[rule] = 0;
+                pulsed_alone[rule] = 8'd0;
             end
             group_serial = 0;
             reset_core();
@@ -915,6 +919,14 @@ package jam_model_pkg;
                     if (uncertain[rule]) trigger_uncertain[cycle + 3] |= 8'd1 << trigger_index(rule);
                     else trigger_expected[cycle + 3] |= 8'd1 << trigger_index(rule);
                 end
+            end
+            for (int rule = 0; rule < rules; rule++) begin
+                bit shared = 1'b0;
+                if (!fired[rule] || uncertain[rule] || !trigger_enable(rule)) continue;
+                for (int other = 0; other < rules; other++) begin
+                    if (other != rule && fired[other] && trigger_enable(other) && trigger_index(other) == trigger_index(rule)) shared = 1'b1;
+                end
+                if (!shared) pulsed_alone[rule][trigger_index(rule)] = 1'b1;
             end
             dword_index++;
             if (frame && any_recompute) frame_marked = 1'b1;

@@ -100,12 +100,18 @@ package jam_bench_env_pkg;
 
 
         // transmitter into rx_data
+        // Each queue is tested and popped in plain statements. A pop_front() in an arm of ?: is run
+        // by Verilator before the condition, which lost the last packet of an odd count.
         function void append_codeword();
-            jam_packet first = (line_queue.size() > 0) ? line_queue.pop_front() : idle_packet();
-            bit [149:0] first_errors = (error_queue.size() > 0) ? error_queue.pop_front() : 150'd0;
-            jam_packet second = (line_queue.size() > 0) ? line_queue.pop_front() : idle_packet();
-            bit [149:0] second_errors = (error_queue.size() > 0) ? error_queue.pop_front() : 150'd0;
+            jam_packet first = idle_packet();
+            jam_packet second = idle_packet();
+            bit [149:0] first_errors = 150'd0;
+            bit [149:0] second_errors = 150'd0;
             jam_codeword_record record = new();
+            if (line_queue.size() > 0) first = line_queue.pop_front();
+            if (error_queue.size() > 0) first_errors = error_queue.pop_front();
+            if (line_queue.size() > 0) second = line_queue.pop_front();
+            if (error_queue.size() > 0) second_errors = error_queue.pop_front();
             record.bits = build_codeword(first, second, line_scrambler) ^ {second_errors, first_errors};
             record.start_cycle = cycle + 1 + line_count / 20;
             record.bit_offset = line_count % 20;
@@ -473,6 +479,16 @@ package jam_bench_env_pkg;
             apb_write(rule_address(rule, RULE_FIRES), 32'hFFFF_FFFF, first, last);
             item = make_event(EVENT_CLEAR, first, last, -1);
             item.address = 100 + rule;
+            model.add_event(item);
+        endtask
+
+        task clear_counter(int counter);
+            jam_event item;
+            int first;
+            int last;
+            apb_write(CW_CORRECTED + 20'(4 * counter), 32'd0, first, last);
+            item = make_event(EVENT_CLEAR, first, last, -1);
+            item.address = counter;
             model.add_event(item);
         endtask
 
@@ -1720,29 +1736,32 @@ package jam_bench_env_pkg;
 
         // every rule in every role, one round after another
         task run_sweep();
-            int last_offset = 16;
+            int last_offset = rules;
             int role;
             int turn;
             int flip;
-            jam_line_dword dwords [$];
+            int pulse;
 
             for (int index = 0; index < 24; index++) program_template(index, 1'b1, 32'hC0C0_0000 + 32'h0001_0101 * index);
             stage(NO_MATCH);
             for (int rule = 0; rule < rules; rule++) begin
                 for (int offset = 0; offset <= last_offset; offset++) begin
-                    if (offset != rule % 16) write_entry(rule, offset);
+                    if (offset != rule) write_entry(rule, offset);
                 end
                 write_entry(rule, 255);
             end
             for (int rule = 0; rule < rules; rule++) begin
                 stage(entry(0, 0, {8'(rule + 1), 24'd0}, 32'hFF00_0000));
-                write_entry(rule, rule % 16);
+                write_entry(rule, rule);
             end
             wait_lock("sweep start");
             resume();
             clear_counters();
 
             // eight rounds, each bit of each field set in one round and clear in another
+            // Every rule matches at its own offset and pulses trigger bit (rule + round) mod 8, so each
+            // rule pulses each bit once in a cycle of its own. Rules armed by a trigger or by SOF need
+            // one match, since their last arming frame or their frame may hold only one.
             for (int round = 0; round < 8; round++) begin
                 phase($sformatf("round %0d", round));
                 for (int rule = 0; rule < rules; rule++) set_control(rule, 32'd0);
@@ -1750,18 +1769,19 @@ package jam_bench_env_pkg;
                     role = (rule + round) % 4;
                     turn = (rule + round) % 8;
                     flip = (round < 4) ? turn : 7 - turn;
-                    set_count(rule, 1 + (rule + round) % 3, (round < 4) ? turn : 16 - turn, 1 + flip);
+                    set_count(rule, (role % 2 == 1) ? 1 : 1 + (rule + round) % 3, (round < 4) ? turn : 16 - turn, 1 + flip);
                 end
                 for (int rule = 0; rule < rules; rule++) begin
                     role = (rule + round) % 4;
                     turn = (rule + round) % 8;
                     flip = (round < 4) ? turn : 7 - turn;
+                    pulse = (rule + round) % 8;
                     case (role)
-                        0: set_control(rule, control_word(1, 1, OP_REPLACE, 0, TAG_FRAME, ARM_ALWAYS, 0, 1, flip));
-                        1: set_control(rule, control_word(1, 1, OP_INSERT, 0, TAG_FRAME, ARM_TRIGGER, flip, 1, 7 - flip));
+                        0: set_control(rule, control_word(1, 1, OP_REPLACE, 0, TAG_FRAME, ARM_ALWAYS, 0, 1, pulse));
+                        1: set_control(rule, control_word(1, 1, OP_INSERT, 0, TAG_FRAME, ARM_TRIGGER, flip, 1, pulse));
                         2: set_control(rule, control_word(1, 1, OP_DELETE, 0, TAG_FRAME, ARM_RULE,
-                                                          (round < 4) ? (rule + 1) % rules : (rule + rules / 2) % rules, 1, flip));
-                        default: set_control(rule, control_word(1, 0, OP_MARK, 0, TAG_FRAME, ARM_FRAME, 0, 1, flip));
+                                                          (round < 4) ? (rule + 1) % rules : (rule + rules / 2) % rules, 1, pulse));
+                        default: set_control(rule, control_word(1, 0, OP_MARK, 0, TAG_FRAME, ARM_FRAME, 0, 1, pulse));
                     endcase
                 end
                 for (int number = 0; number < 8; number++) begin
@@ -1775,20 +1795,225 @@ package jam_bench_env_pkg;
                 checkpoint();
                 expect_counters($sformatf("round %0d", round));
             end
+            for (int rule = 0; rule < rules; rule++) begin
+                if (model.pulsed_alone[rule] != 8'hFF) fail($sformatf("rule %0d pulsed trigger bits %08b alone in the rounds, not all eight", rule, model.pulsed_alone[rule]));
+            end
 
             // every rule disabled with its proposals in flight
             for (int rule = 0; rule < rules; rule++) set_control(rule, 32'd0);
             for (int rule = 0; rule < rules; rule++) set_count(rule, 1);
-            for (int rule = 0; rule < 16; rule++) set_control(rule, control_word(1, 1, OP_REPLACE, 0, TAG_FRAME, ARM_ALWAYS, 0, 1, rule % 8));
+            for (int rule = 0; rule < rules; rule++) set_control(rule, control_word(1, 1, OP_REPLACE, 0, TAG_FRAME, ARM_ALWAYS, 0, 1, rule % 8));
             for (int number = 0; number < 40; number++) begin
                 send_frame(last_offset);
                 send_idle(4);
             end
             wait_cycles(150);
-            for (int rule = 0; rule < 16; rule++) set_enable(rule, 1'b0, 1'b1);
+            for (int rule = 0; rule < rules; rule++) set_enable(rule, 1'b0, 1'b1);
             drain();
             checkpoint();
             expect_counters("rules disabled in flight");
+        endtask
+
+        // return on a pclk edge, so that a transfer requested now starts on the next edge, the first at or
+        // after cycle wanted as far as the last two edges tell
+        task await_edge(int wanted);
+            int previous = -1;
+            int current;
+            forever begin
+                @(posedge bus.pclk);
+                current = cycle;
+                if (previous >= 0 && current + 9 - (current - previous) >= wanted) break;
+                previous = current;
+            end
+        endtask
+
+        // put packets on the line once it is empty and return the cycle in which their codeword starts
+        task place_burst(jam_packet burst [$], output int start);
+            int waited = 0;
+            bit found = 1'b0;
+            wait_line_empty();
+            @(negedge bus.clk_core);
+            start = records[records.size() - 1].start_cycle + 15;
+            send_packets(burst);
+            while (!found) begin
+                foreach (records[index]) begin
+                    if (records[index].start_cycle == start) begin
+                        found = 1'b1;
+                        if (records[index].first != burst[0]) fail($sformatf("the burst did not take the codeword of cycle %0d", start));
+                    end
+                end
+                if (!found) @(negedge bus.clk_core);
+                if (++waited > 100) begin
+                    fail($sformatf("no codeword starts in cycle %0d", start));
+                    return;
+                end
+            end
+        endtask
+
+        // A transfer on the next pclk edge. Its key gives the cycles of its first four pclk edges from
+        // the first bit of a burst, which decide the cycle in which it acts.
+        task keyed_transfer(int start, bit write, bit [19:0] address, output bit [31:0] data, output string key);
+            int edges [4];
+            bit error;
+            int first;
+            int last;
+            fork
+                apb_transfer(write, address, 32'd0, data, error, first, last);
+                begin
+                    for (int index = 0; index < 4; index++) begin
+                        @(posedge bus.pclk);
+                        edges[index] = cycle - start;
+                    end
+                end
+            join
+            if (error) fail($sformatf("a transfer to %05h in a burst ends with PSLVERR", address));
+            if (first - start != edges[0]) fail($sformatf("a transfer in a burst started in cycle %0d, not on the edge of cycle %0d", first, start + edges[0]));
+            key = $sformatf("%0d %0d %0d %0d", edges[0], edges[1], edges[2], edges[3]);
+        endtask
+
+        // A read and a clearing write whose pclk edges fall in the same cycles against a burst of 8
+        // events, one a cycle, split the burst between them: the read counts the events before its
+        // cycle and the clear keeps the events from its cycle on. A lost event in the clearing cycle
+        // shows as a shortfall whenever the cut falls inside the burst. The clear goes 20 pclk periods
+        // after the read, against a second burst 90 cycles after the first, so that the pclk edges
+        // have moved by only 0.09 cycles.
+        task clear_sweep(string what, bit [19:0] address, int counter);
+            jam_packet burst [$];
+            jam_packet line [$];
+            bit [31:0] counted_at [string];
+            bit [31:0] kept_at [string];
+            bit [31:0] value;
+            bit [31:0] level = 32'd0;
+            string read_key;
+            string clear_key;
+            realtime launch;
+            int start;
+            int pairs = 0;
+            int cuts_inside = 0;
+
+            burst.push_back(make_packet(primitive_dword(SOF), primitive_dword(SOF), primitive_dword(SOF), primitive_dword(SOF)));
+            burst.push_back(burst[0]);
+            line = burst;
+            repeat (10) line.push_back(idle_packet());
+            line.push_back(burst[0]);
+            line.push_back(burst[0]);
+            if (counter < 100) clear_counter(counter);
+            else clear_fires(counter - 100);
+            for (int offset = 12; offset <= 26; offset++) begin
+                for (int attempt = 0; attempt < 3; attempt++) begin
+                    place_burst(line, start);
+                    await_edge(start + offset);
+                    launch = $realtime;
+                    keyed_transfer(start, 1'b0, address, value, read_key);
+                    counted_at[read_key] = value - level;
+                    #(launch + 80.5 - $realtime);
+                    keyed_transfer(start + 90, 1'b1, address, value, clear_key);
+                    wait_cycles(30);
+                    read_register(address, level);
+                    kept_at[clear_key] = level;
+                    checkpoint();
+                    if (read_key == clear_key) break;
+                end
+            end
+            foreach (counted_at[key]) begin
+                if (!kept_at.exists(key)) continue;
+                pairs++;
+                if (counted_at[key] > 0 && counted_at[key] < 8) cuts_inside++;
+                if (counted_at[key] + kept_at[key] != 32'd8) begin
+                    fail($sformatf("%s: a read at pclk edges %s of a burst of 8 counts %0d, a clear at the same edges leaves %0d",
+                                   what, key, counted_at[key], kept_at[key]));
+                end
+            end
+            phase($sformatf("%s: %0d pairs of a read and a clear, %0d with the cut inside the burst", what, pairs, cuts_inside));
+            if (cuts_inside < 4) fail($sformatf("%s: the clearing cycle fell inside the burst only %0d times", what, cuts_inside));
+            if (counter < 100) clear_counter(counter);
+            else clear_fires(counter - 100);
+        endtask
+
+        // the widest run of cycles, modulo 15, from one placed start to the next
+        function int widest_gap(bit [14:0] placed, output int from);
+            int widest = 0;
+            int length;
+            from = 0;
+            for (int position = 0; position < 15; position++) begin
+                if (!placed[position]) continue;
+                length = 1;
+                while (!placed[(position + length) % 15]) length++;
+                if (length > widest) begin
+                    widest = length;
+                    from = position;
+                end
+            end
+            return (widest == 0) ? 15 : widest;
+        endfunction
+
+        // Each rule is disabled on a run of HOLD, which it fires on, from transfer starts spread over
+        // the codeword until no 8 of its 15 cycles are left without one, so that some disable lands in
+        // a cycle with a fire. The disabling write also sets a new operation and trigger bit, which no
+        // proposal may carry.
+        task disable_sweep();
+            jam_packet burst [$];
+            bit [14:0] placed;
+            int start;
+            int from;
+            int widest;
+            int aim;
+            int first;
+            int last;
+
+            stage(entry(HOLD, 32'hFFFF_FF00, 32'd0, 32'd0));
+            for (int rule = 0; rule < rules; rule++) write_entry(rule, 255);
+            repeat (8) burst.push_back(make_packet(hold_dword(), hold_dword(), hold_dword(), hold_dword()));
+            for (int rule = 0; rule < rules; rule++) begin
+                placed = '0;
+                widest = widest_gap(placed, from);
+                for (int trial = 0; widest > 7; trial++) begin
+                    if (trial == 8) begin
+                        fail($sformatf("the disables of rule %0d leave %0d cycles of the codeword untried", rule, widest - 1));
+                        break;
+                    end
+                    wait_line_empty();
+                    wait_cycles(60);
+                    set_control(rule, control_word(1, 1, OP_REPLACE, 0, TAG_PRIMITIVE, ARM_ALWAYS, 0, 1, rule % 8));
+                    place_burst(burst, start);
+                    aim = (from + widest / 2) % 15;
+                    await_edge(start + 40 + (aim + 5) % 15);
+                    set_control(rule, control_word(0, 1, OP_DELETE, 0, TAG_PRIMITIVE, ARM_ALWAYS, 0, 1, (rule + 4) % 8), 1'b1);
+                    placed[(apb_result_first - start) % 15] = 1'b1;
+                    widest = widest_gap(placed, from);
+                end
+                drain(100);
+                checkpoint();
+            end
+            drain();
+        endtask
+
+        // writes timed against line events
+        task run_timing();
+            stage(NO_MATCH);
+            for (int offset = 0; offset < 8; offset++) write_entry(0, offset);
+            stage(entry(SOF, 32'hFFFF_FF00, 32'd0, 32'd0));
+            write_entry(0, 255);
+            wait_lock("timing start");
+            resume();
+            send_idle(16);
+            drain(60);
+            clear_counters();
+            clear_fires(0);
+            set_control(0, control_word(1, 1, OP_REPLACE, 0, TAG_PRIMITIVE, ARM_ALWAYS, 0, 1, 0));
+
+            phase("FRAMES read and cleared against a burst of SOF");
+            clear_sweep("FRAMES", FRAMES, COUNTER_FRAMES);
+            phase("RULE_FIRES read and cleared against a burst of fires");
+            clear_sweep("RULE_FIRES", rule_address(0, RULE_FIRES), 100);
+            set_enable(0, 1'b0);
+            checkpoint();
+            expect_counters("counters cleared in bursts");
+
+            phase("every rule disabled on a run of fires");
+            disable_sweep();
+            checkpoint();
+            expect_counters("rules disabled on a run of fires");
         endtask
 
         // the register map
@@ -1937,6 +2162,7 @@ package jam_bench_env_pkg;
                 "review":    run_review();
                 "registers": run_registers();
                 "sweep":     run_sweep();
+                "timing":    run_timing();
                 default:     fail({"no run named ", test_name});
             endcase
             drain(300);
