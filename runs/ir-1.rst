@@ -38,7 +38,11 @@ case                            VDD           VSS
 placed, propagated activity     5.32%         5.57%
 placed, bounded, TT             0.70%         0.65%
 routed (route-4), bounded, TT   0.70%         0.75%
+routed (route-4), 1.0, TT       1.08%         1.16%
+routed (route-5), bounded, TT   0.68%         0.68%
 ==============================  ============  ============
+
+The row at 1.0 gives every net a transition in every cycle, the most that a net without glitches makes.
 
 The grid stays as it is (M5 0.12 um at 2.16 um, M6 0.288 um at 2.7 um, M7 0.544 um at 10.8 um, M8 1.6 um
 at 21.6 um). ``flow/ir.tcl`` now takes the typical corner and the bounded activity.

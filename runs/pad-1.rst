@@ -26,3 +26,6 @@ static drop VDD / VSS (ir.tcl, TT)    0.70 / 0.75%    0.68 / 0.68%
 ====================================  ==============  ==============
 
 One draw each, so the figures carry the spread of a placement.
+
+The layout with padding is route-5. Sign-off read it at +53.1 ps setup and +8.6 ps hold, with clock skew
+26.9 ps, port skew 12.9 ps and clock pin slew 26.0 ps; power and ir stopped as on route-4.

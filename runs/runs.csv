@@ -6,3 +6,5 @@ route-2,route,28.6,0.0,7.7,0,0,,,signoff --only timing,47 slip FIFO endpoints un
 route-3,route,11.8,0.0,8.0,0,0,11359.3,0.574,flow (extracted),LVT clock tree; trigger inputs carry four hold buffers
 route-4,route,95.2,0.0,8.1,0,0,11127,0.575,signoff --only timing and layout,SLVT clock tree; timing and layout pass but power and ir cannot run
 ir-1,route,,,,,,,,flow/ir.tcl,static drop 0.70% VDD and 0.75% VSS at TT with bounded activity; 5.3% with propagated activity
+pad-1,route,32.8,0.0,6.8,0,0,11555.3,0.577,flow (extracted),RS encoder padding taken out for one run; its paths became the worst; padding kept
+route-5,route,53.1,0.0,8.6,0,0,11257,0.577,signoff --only timing and layout,RTL of the APB read fix; timing and layout pass but power and ir cannot run; DRC and LVS passed on route-4
