@@ -112,7 +112,8 @@ lists them).
      - minor
      - Hold buffering on each slip FIFO write input, by the flow's hold
        repair.
-     - fast-corner hold in the sign-off timing run (not run yet)
+     - fast-corner hold in the sign-off timing of the routed layout (run
+       route-5: hold slack 8.6 ps at FF)
    * - R13
      - trig_out seemed to miss its 578 ps once the flop's clock insertion
        was counted.
@@ -120,7 +121,8 @@ lists them).
      - Port budgets count from the mean clock arrival at the registers, so
        the insertion cancels; the trigger flops stay within 5% of the period
        of the mean.
-     - sign-off output delay and clock checks on ``trig_out`` (not run yet)
+     - sign-off output delay and clock checks on ``trig_out`` (run route-5:
+       slack and clocks pass, port skew 12.9 ps)
    * - S1
      - A rule anchored on the CRC mark fired on the eighth dword of a
        codeword before the next codeword, which would cancel the mark, had

@@ -1,4 +1,5 @@
 run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization,source,note
+synth-1,synth,,,,,,7563.3,0.520,synthesis estimate,first synthesis at 16 18 and 20 rules; 20 chosen (49579 cells)
 place-1,place,65.0,0.0,-4.4,,,11163.2,0.571,flow (ideal clocks),scan chains stitched after global placement
 cts-1,cts,41.6,0.0,7.0,,,,,flow (placement wires),SRAM clock pins on the register tree; template SRAM gate moved; -max_skew 0
 route-1,route,41.0,0.0,7.9,0,0,,,signoff --only timing,electrical fails on constant nets and bare ports; clock pin slew 66.9 ps at TT
