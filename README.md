@@ -41,7 +41,7 @@ commit 08e7c33 (the RTL and flow of this revision).
 | equivalence, RTL comparison | proved | pass | route-5, sign-off equiv and rtl |
 | crossings, structure | | pass | route-5, sign-off |
 | coverage | 90% of lines and branches | 99.8%, 99.6% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | bars passed, survivors in verification plan | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | bars passed; 7 survivors of the first draw still need tests | sign-off mutants |
 | scan chains | 16, balanced within 10% | 882 to 883 core flops a chain, 95 pclk | shift simulation on route-5 |
 
 ## Status
@@ -66,6 +66,7 @@ Open, with the reason (each sign-off miss stands in `signoff/pending`):
   between the bench's APB wait and `apb_pready`, which the APB reset
   multiplexer feeds. The workload therefore gives no activity, and the drop
   figure above is the flow's own estimate.
+- seven mutants of the first draw survive and still need better tests.
 - no whole sign-off run in one piece has been recorded.
 - RTL freeze is not declared, and the ECO revision is not started.
 
