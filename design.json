@@ -69,7 +69,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 9,
+    "seconds": 11,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -79,7 +79,8 @@
       "+test=crc",
       "+test=review",
       "+test=registers",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=timing"
     ]
   },
   "spec": "doc/spec.rst",

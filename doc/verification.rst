@@ -85,9 +85,43 @@ no more codewords than have arrived since the release, since the decoder runs
 while the lane hunts.
 
 The latency is measured on the first dword of every received codeword that
-arrives at the far end. It is 50 cycles for codewords with no insert or delete
-in the 200 cycles before them, all such codewords must show the same figure,
-and no codeword may be faster.
+arrives at the far end. In every run none may leave sooner than 50 cycles after
+it arrived. In the workload and fec runs it must be exactly 50 cycles for
+codewords with no insert or delete in the 200 cycles before them.
+
+The sweep run checks that each rule pulses each of the 8 trigger outputs in
+a cycle in which no other rule pulses that output, so that a request bit of
+any rule that is lost before the merge is seen. The model records these pulses
+and the run fails if a (rule, bit) pair is missing after the eight rounds.
+
+Transfers timed against the line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing run starts transfers on chosen pclk edges against bursts of line
+events, and keys each transfer by the clk_core cycles of its first four pclk
+edges, counted from the first bit of the burst's codeword. The crossing samples
+only at clk_core edges, so two transfers with the same key act in the same
+clk_core cycle. At the simulator's resolution of 1 ps the clk_core period is
+888 ps, so the pclk edges move by 8 ps every 9 clk_core cycles and fall in new
+places over a run.
+
+A read and a clearing write of one counter with the same key split a burst of
+8 events, one a cycle: the read counts the events before its cycle and the clear
+keeps the events from its cycle on, so the two add up to 8. An event lost in
+the clearing cycle makes them add up to 7 wherever the cut falls inside the
+burst. The clear is started 20 pclk periods after the read, against a second
+burst 90 cycles after the first, so the two keys mostly agree, and a pair is
+tried up to three times until they do. The run fails if fewer than 4 pairs of a counter cut
+the burst inside. FRAMES counts bursts of 8 SOF, and RULE_FIRES of rule 0
+counts the fires of a rule that matches SOF.
+
+Each rule is then disabled on a run of HOLD, which it matches at every dword,
+by a write that also sets a new operation (delete) and a new trigger output.
+The transfers start at cycles spread over the 15 of a codeword until no 8
+consecutive cycles are left without one, so that at least one disable lands in
+a cycle in which the rule fires. Every dword compared before the write uses the
+old fields and every one after it is masked, so a deleted dword or a pulse on
+the new output fails the run.
 
 Runs
 ----
@@ -116,13 +150,15 @@ reset      core reset in mid-frame with a transfer inside it;    R7, R8, S4
 fec        one and two symbol errors in data and parity, a lone  R2, R4
            parity error, one data and one parity error, a burst
            over bits 145 to 155, raw headers made invalid three
-           codewords in a row, random one and two symbol errors,
-           three errors flagged, flagged codewords three in a
-           row twice without a loss of lock; lock lost and
-           regained at all 15 codeword phases with the bit
-           offset moving, within a bound on the relock time,
-           one break in the transmitted stream and the same
-           latency at each lock
+           codewords in a row, random one and two symbol
+           errors, three errors flagged, flagged codewords
+           three in a row twice without a loss of lock; lock
+           lost and regained at all 15 codeword phases with the
+           bit offset moving, within a bound on the relock
+           time, one break in the transmitted stream and the
+           same latency at each lock; every counter cleared in
+           turn after a staging write and an entry command,
+           with the others read unchanged
 rules      replace, delete, insert, mark; priority, merged       S5
            trigger pulses, match counts including 0, one-shot
            and repeat; arming by trigger input at each of the 8
@@ -131,16 +167,16 @@ rules      replace, delete, insert, mark; priority, merged       S5
            each codeword slot and a primitive or data after it;
            arming by SOF with a stray EOF outside frames
 crc        CRC ending packet A with EOF in packet B; a data      R3, R5, S1
-           dword equal to the running CRC in mid-frame; CRC last
-           in a codeword with EOF in the next and an insert
-           anchored on it; a dword equal to the running CRC in
-           the eighth slot followed by a data packet, by a
-           control byte marking slot 1 as data, or by a packet
-           of primitives alone; primitives between CRC and EOF;
-           refused and accepted data inserts on EOF; a delete
-           with recomputation; every primitive one bit away
-           from IDLE, ALIGN, SOF or EOF in every codeword slot
-           inside a frame, with an edit after them
+           dword equal to the running CRC in mid-frame; CRC
+           last in a codeword with EOF in the next and an
+           insert anchored on it; a dword equal to the running
+           CRC in the eighth slot followed by a data packet, by
+           a control byte marking slot 1 as data, or by a
+           packet of primitives alone; primitives between CRC
+           and EOF; refused and accepted data inserts on EOF; a
+           delete with recomputation; every primitive one bit
+           away from IDLE, ALIGN, SOF or EOF in every codeword
+           slot inside a frame, with an edit after them
 review     a rule programmed and enabled straight after a core   R1, R6, R11,
            reset in mid-traffic, every counter read after it;    S2, S3
            8-dword inserts proposed on every dword for 14
@@ -151,17 +187,29 @@ review     a rule programmed and enabled straight after a core   R1, R6, R11,
            matched; entry reads and a write during lookups
 registers  reset values, ignored address bits, unmapped          R1
            addresses and rules beyond RULES, every rule's
-           registers, unused bits, read-only registers, staging,
-           rule and template entries in complementary patterns,
-           refused entry targets, counters and their clearing
-           writes
+           registers, unused bits, read-only registers,
+           staging, rule and template entries in complementary
+           patterns, an entry of every rule with its own low
+           word, refused entry targets, counters and their
+           clearing writes
 sweep      every rule unit in every role over eight rounds:
            replace, insert, delete and mark, armed always, by
            trigger input, by another rule's fire and by SOF,
-           with each bit of the trigger output index, the arm
-           index and the insert length set in one round and
-           clear in another; then every rule disabled with its
-           proposals in flight
+           each matching at its own offset and firing in every
+           round, with each bit of the trigger output index,
+           the arm index and the insert length set in one round
+           and clear in another, every trigger output pulsed by
+           every rule alone, and every control rewritten with
+           the rules enabled in mid-round; a chain in which
+           each rule is armed by the next one up; every rule
+           armed by rule 0 with the offsets reversed; then
+           every rule disabled with its proposals in flight
+timing     FRAMES and RULE_FIRES read and cleared against        S3
+           bursts of 8 events, at pclk edges 12 to 26 cycles
+           after the burst; every rule disabled on a run of
+           fires from transfer starts spread over the codeword,
+           with a new operation and trigger output in the
+           disabling write
 =========  ====================================================  ============
 
 The workload also carries primitives that differ from IDLE, ALIGN, SOF or EOF
@@ -176,42 +224,172 @@ frame is sent into it.
 Results
 -------
 
-Both simulators pass every run on the RTL. The figures are those of the
-workload run.
+Both simulators pass every run on the RTL. The sign-off command's bench check
+(``signoff run signoff/jam_lane.toml --only lock,design,bench,mutants``)
+passes all nine runs in Verilator. Its figures come from the workload run.
 
-==========================  =======  ===================
-figure                      result   limit
-==========================  =======  ===================
-``line_bits_per_cycle``     20.00    at least 20
-``latency_cycles``          50       at most 56
-==========================  =======  ===================
+==========================  =======  ===========  ========
+figure                      result   limit        run
+==========================  =======  ===========  ========
+``line_bits_per_cycle``     20.00    at least 20  workload
+``latency_cycles``          50       at most 56   workload
+==========================  =======  ===========  ========
 
-The run lengths below are for the build with 20 rules.
+The run lengths below are for the build with 20 rules. The processor times
+are those of the sign-off bench check, 10.7 s in all.
 
 =========  =======  ===================
 run        cycles   Verilator CPU (s)
 =========  =======  ===================
-workload   30,078   1.2
-reset      23,123   0.8
-fec        37,060   1.3
-rules      35,767   1.0
-crc        11,875   0.3
-review     35,191   1.2
-registers  16,916   0.7
-sweep      59,290   1.8
+workload   30,078   0.8
+reset      23,123   0.9
+fec        38,281   1.6
+rules      35,767   1.5
+crc        11,875   0.5
+review     35,191   1.4
+registers  21,551   0.5
+sweep      80,785   2.6
+timing     31,398   1.0
 =========  =======  ===================
 
 Every run also passes from three random starts and from all ones, with the
 design's assertions off, since an assertion of the rule SRAM wrapper fires
 before reset has acted from a random start.
 
+Coverage over all runs (``--only coverage``) is 99.8% of lines (1023 of 1025)
+and 99.6% of branches (453 of 455), against 90% for each. Two points are not
+reached. The default arm of the register block's state case (``jam_regs.v``
+line 345) cannot be reached from any input, because the state register only
+takes the five coded states. The test-mode arm of the reset synchronizer
+(``jam_reset_sync.v`` line 31) needs ``test_mode`` high, which the functional
+bench holds low.
+
+Mutants
+~~~~~~~
+
+The mutant check passes on the default draw and on the draw of ``--seed 2``.
+
+=========  ===========  ===========  ======================================
+draw       all modules  control      surviving mutants
+                        logic
+=========  ===========  ===========  ======================================
+default    27 of 30     18 of 20     5, 11, 17, 91, 98
+seed 2     27 of 30     14 of 20     0, 17, 30, 90, 98, 99, 100, 102, 106
+bar        26 of 30     14 of 20
+=========  ===========  ===========  ======================================
+
+Every surviving mutant is listed below with the reason that no run shows it.
+Mutants 5, 11, 17, 91 and 98 of the default draw and 0 and 98 of the second
+change no port under any input, as worked out from the RTL.
+
+==============  ==============================================================
+mutant          reason
+==============  ==============================================================
+default 5       The bridge's ``request_write`` inverted. The inverted output
+                also feeds the register's own hold path, so after a take it
+                toggles in every cycle and is right in the second cycle after
+                the take. The register block reads it only then:
+                ``request_valid`` follows the take by a cycle and the block,
+                idle at that point, is in its access state in the next. No
+                transfer changes its kind.
+default 11, 98  The transmitter's ``aligned`` held at 0 (its reset stuck on,
+                or codeword lock read as 0 in its update). The transmitter
+                then takes the receive phase again at every received codeword
+                while codeword lock holds. The receive phase cannot move while
+                codeword lock holds, because bits are slipped only without
+                packet lock, half codewords only without codeword lock, and a
+                loss of packet lock also clears codeword lock. Each repeated
+                take ends in the cycle in which the schedule decides anyway,
+                and its hold covers no decision. A loss of lock clears
+                ``aligned`` in the design too, so the take at relock is the
+                same.
+default 17      ``done_seen`` set one cycle after an entry command starts. A
+                read command then ends on its last readback beat without
+                waiting for the target's done pulse. Every beat follows that
+                pulse for the same command (a rule SRAM gives done a cycle
+                after its access and its four beats from the next cycle, the
+                template SRAM gives done and then two beats), and one command
+                runs at a time.
+default 91      The bridge's ``request_wdata`` loaded in every cycle instead
+                of at the take. ``hold_wdata`` changes only when the pclk side
+                issues a transfer, which needs the previous handshake to have
+                ended, after the core has answered. The core reads
+                ``request_wdata`` only in the access cycle and the cycle after
+                it, when both forms hold the same value.
+seed 2, 0       The reset of ``beats_left`` lost in rule 10. The count runs
+                down to 0 within 4 cycles of a reset in a readback (7 from
+                power-up), while no entry command can start until 32 cycles
+                after the release, and the register block takes beats only in
+                its entry state.
+seed 2, 17      ``hold`` raised only in the cycle of the phase take's own
+                decision. That decision then takes no dwords, and a decision
+                on the old phase during the take is not held. Both concern
+                only dwords that reach the packer in the 12 cycles of the take
+                after codeword lock. The specification has the line carry no
+                frame then, and with only fill at the packer both forms send
+                IDLE. Traffic other than fill at lock is not run (see below).
+seed 2, 30      ``s3_eof`` of rule 6 stuck at 0. A rule armed by SOF is then
+                disarmed by the first dword after EOF instead of by EOF
+                itself. Matching is unchanged, since a dword outside a frame
+                cannot match such a rule. Only the armed bit of RULE_STATE
+                differs, for the at most 8 cycles before the next dword, and
+                the bench reads RULE_STATE only when the line is quiet.
+seed 2, 90      ``apb_prdata`` cleared in every pclk cycle in which no
+                transfer ends. An APB master reads the data only in the cycle
+                with ``apb_pready``, where both forms give the same value.
+seed 2, 98      ``core_ready_seen`` ignored in the bridge's issue term. The
+                transfer state machine and the request register test the
+                core-in-reset flag first, so a refused transfer still ends
+                with an error and raises no request. The term only reloads the
+                held request fields, which the next real issue overwrites
+                while no request is pending.
+seed 2, 99      Bit 2 of the slip FIFO's excess stuck at 0. After an insert of
+                4 to 7 dwords the FIFO drops more fill than the excess, and
+                the packer fills the shortfall with IDLE. The dwords sent and
+                their latency are unchanged. Only FILL_DROPPED and the places
+                of IDLE at ``tx_data`` differ, and the bench bounds
+                FILL_DROPPED rather than predicting it.
+seed 2, 100     The bridge's ``issued`` update inverted. Transfers then take
+                one pclk cycle more at times, and the interface gives no exact
+                number of wait states.
+seed 2, 102     Bit 24 of CW_CORRECTED's increment stuck at 0. It shows only
+                after 2^24 corrected codewords.
+seed 2, 106     ``aligned`` inverted, output and feedback. The take of the
+                receive phase then comes a codeword later for half of the lock
+                phases, and the same phase is taken again at every other
+                codeword, which changes nothing. The interface does not fix
+                how soon after lock the break comes.
+==============  ==============================================================
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
 Each kind of check was seen to fail on a deliberately wrong expectation in a
 copy of the bench: the latency, the trigger pulse cycle, the trigger and
 rule-fire arming limits, the CRC mark look-ahead, the scrambler start of the
 far-end receiver, the replacement formula, the in-progress refusal, the FRAMES
 count, the core-in-reset window, the RULE_STATE done bit, the ID value, the CRC
-polynomial, the zero ``tx_data`` during reset, and an SOF or EOF code
-recognised one bit away from its value.
+polynomial, the zero ``tx_data`` during reset, an SOF or EOF code recognised
+one bit away from its value, a latency floor of 51 cycles, and trigger output
+bits taken modulo 4 in the sweep.
+
+The newer checks were also seen to fail on wrong designs, the mutants of the
+two draws and the changed copies that ``tests/cases/bench/faults.tsv`` lists:
+
+==========================  ==================================================
+check                       failed on
+==========================  ==================================================
+read and clear, FRAMES      a copy of the RTL whose clearing write drops the
+                            event of its cycle
+read and clear, RULE_FIRES  the same change in the rule unit's fire counter
+disable fields              the mask on a fire in the cycle of a disable
+                            removed (rule 13)
+trigger pairs               rule 15's request bit 0 lost before the merge
+clears alone                any register write clearing LOCK_LOSS
+readback of every rule      rule 7's readback loaded in the wrong cycles
+control rewrite             a control write clearing rule 0's state
+arming chains               rule 6 taking rule 4's fire
+==========================  ==================================================
 
 Readings of the specification
 -----------------------------
@@ -230,16 +408,32 @@ run depends on the other readings.
 - Error-tagged dwords leave the frame state, the offset and the running CRC
   unchanged. No run puts an uncorrectable codeword inside a frame.
 - The decoder counters count while the lane hunts.
+- Two transfers whose first four pclk edges fall in the same clk_core cycles,
+  counted from a codeword's first bit, act in the same clk_core cycle, and a
+  read and a write of one register act in the same cycle of their transfer.
+  The timing run rests on this, because the interface gives the cycle of a
+  transfer only as a window.
+- No dword leaves sooner than 50 cycles after it arrived, since inserts and
+  packet alignment only delay the stream.
 
 What is not checked
 -------------------
 
-- A clearing write and an event in the same cycle, because the bench cannot
-  place a write on a given clk_core cycle.
 - The exact refusals of inserts between the certain cases above, and the
   exact FILL_DROPPED count, which depend on the timing of the insert unit and
-  the slip FIFO.
+  the slip FIFO. An insert of L dwords on an otherwise quiet line raises
+  FILL_DROPPED by L + 1 or L + 2.
+- A clearing write and an event in the same cycle on counters other than
+  FRAMES and rule 0's RULE_FIRES. The others are instances of the same logic.
+- RULE_STATE while dwords pass, and the output cycle of a rule disable against
+  a clear at the same timing.
+- Dwords other than fill at the packer while the transmitter takes the
+  receive phase, for which the interface states no outcome.
 - The content of the first transmitted codeword after a break.
 - Frames through a lock loss or a core reset after the cut, and symbol errors
   in the look-ahead bits, which the specification lists as a limit.
-- The scan chains, which the layout stitches.
+- ``apb_prdata`` outside the cycle with ``apb_pready``, and the number of
+  wait states of a transfer.
+- The counters beyond the counts a run reaches.
+- The test-mode bypass of the reset synchronizers, and the scan chains, which
+  the layout stitches.

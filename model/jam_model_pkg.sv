@@ -921,12 +921,12 @@ package jam_model_pkg;
                 end
             end
             for (int rule = 0; rule < rules; rule++) begin
-                bit shared = 1'b0;
+                bit common = 1'b0;
                 if (!fired[rule] || uncertain[rule] || !trigger_enable(rule)) continue;
                 for (int other = 0; other < rules; other++) begin
-                    if (other != rule && fired[other] && trigger_enable(other) && trigger_index(other) == trigger_index(rule)) shared = 1'b1;
+                    if (other != rule && fired[other] && trigger_enable(other) && trigger_index(other) == trigger_index(rule)) common = 1'b1;
                 end
-                if (!shared) pulsed_alone[rule][trigger_index(rule)] = 1'b1;
+                if (!common) pulsed_alone[rule][trigger_index(rule)] = 1'b1;
             end
             dword_index++;
             if (frame && any_recompute) frame_marked = 1'b1;

@@ -100,8 +100,8 @@ package jam_bench_env_pkg;
 
 
         // transmitter into rx_data
-        // Each queue is tested and popped in plain statements. A pop_front() in an arm of ?: is run
-        // by Verilator before the condition, which lost the last packet of an odd count.
+        // Each queue is tested and popped in plain statements. With a packed struct, Verilator runs a
+        // pop_front() in an arm of ?: before the condition, which lost the last packet of an odd count.
         function void append_codeword();
             jam_packet first = idle_packet();
             jam_packet second = idle_packet();
@@ -1190,6 +1190,27 @@ package jam_bench_env_pkg;
                 scoreboard.first_quiet_latency = -1;
             end
             expect_register(LOCK_LOSS, 32'd15, "LOCK_LOSS after 15 slips");
+            expect_clears_alone("after the slips");
+        endtask
+
+        // a staging write, an entry command and each clearing write leave every other counter as it was
+        task expect_clears_alone(string what);
+            bit [31:0] counts [8];
+            bit [127:0] ignored;
+            drain(60);
+            for (int counter = 0; counter < 8; counter++) read_register(CW_CORRECTED + 20'(4 * counter), counts[counter]);
+            if (counts[COUNTER_LOCK_LOSS] == 0 || counts[COUNTER_FRAMES] == 0) fail($sformatf("%s: LOCK_LOSS or FRAMES is zero before the clears", what));
+            staging_known = 1'b0;
+            stage(NO_MATCH);
+            read_entry(0, 255, ignored);
+            for (int counter = 0; counter < 8; counter++) begin
+                clear_counter(counter);
+                counts[counter] = 32'd0;
+                for (int other = 0; other < 8; other++) begin
+                    if (other != counter && counts[other] == 32'd0) continue;
+                    expect_register(CW_CORRECTED + 20'(4 * other), counts[other], $sformatf("%s: counter %0d after clearing counter %0d", what, other, counter));
+                end
+            end
         endtask
 
         // operations, counts, modes, priority, trigger outputs and arm sources
@@ -1787,6 +1808,11 @@ package jam_bench_env_pkg;
                 for (int number = 0; number < 8; number++) begin
                     wait_line_empty();
                     wait_cycles(60);
+
+                    // a control write to an enabled rule keeps its arm and count state
+                    if (number == 4) begin
+                        for (int rule = 0; rule < rules; rule++) set_control(rule, control_shadow[rule]);
+                    end
                     trigger_plan[cycle + 8] = 8'd1 << number;
                     wait_cycles(12);
                     send_frame(last_offset);
@@ -1798,6 +1824,47 @@ package jam_bench_env_pkg;
             for (int rule = 0; rule < rules; rule++) begin
                 if (model.pulsed_alone[rule] != 8'hFF) fail($sformatf("rule %0d pulsed trigger bits %08b alone in the rounds, not all eight", rule, model.pulsed_alone[rule]));
             end
+
+            // Arming by rule fire, in a chain where rule i is armed by rule i + 1 and the last rule is
+            // armed always, so that rule i fires first in frame rules - 1 - i. Arming by any rule
+            // numbered above the one named would come a frame or more early.
+            phase("a chain of rules, each armed by the next");
+            for (int rule = 0; rule < rules; rule++) set_control(rule, 32'd0);
+            for (int rule = 0; rule < rules; rule++) set_count(rule, 1);
+            for (int rule = 0; rule < rules; rule++) begin
+                set_control(rule, control_word(1, 1, OP_REPLACE, 0, TAG_FRAME, (rule == rules - 1) ? ARM_ALWAYS : ARM_RULE,
+                                               (rule == rules - 1) ? 0 : rule + 1, 1, rule % 8));
+            end
+            for (int number = 0; number < rules; number++) begin
+                send_frame(last_offset);
+                send_idle(4);
+            end
+            drain();
+            checkpoint();
+            expect_counters("a chain of rules");
+
+            // Every rule armed by rule 0, which fires on the first data dword of a frame, with the
+            // others matching in reverse order (rule k at offset rules - k). Arming by any other rule
+            // k up to one above the rule would come after the rule's own offset and delay its first
+            // fire by a frame.
+            phase("every rule armed by rule 0, offsets reversed");
+            for (int rule = 0; rule < rules; rule++) set_control(rule, 32'd0);
+            for (int rule = 1; rule < rules; rule++) begin
+                if (rules - rule == rule) continue;
+                stage(NO_MATCH);
+                write_entry(rule, rule);
+                stage(entry(0, 0, {8'(rule + 1), 24'd0}, 32'hFF00_0000));
+                write_entry(rule, rules - rule);
+            end
+            set_control(0, control_word(1, 1, OP_REPLACE, 0, TAG_FRAME, ARM_ALWAYS, 0, 1, 0));
+            for (int rule = 1; rule < rules; rule++) set_control(rule, control_word(1, 1, OP_REPLACE, 0, TAG_FRAME, ARM_RULE, 0, 1, rule % 8));
+            for (int number = 0; number < 3; number++) begin
+                send_frame(last_offset);
+                send_idle(4);
+            end
+            drain();
+            checkpoint();
+            expect_counters("every rule armed by rule 0");
 
             // every rule disabled with its proposals in flight
             for (int rule = 0; rule < rules; rule++) set_control(rule, 32'd0);
@@ -1876,14 +1943,15 @@ package jam_bench_env_pkg;
         // cycle and the clear keeps the events from its cycle on. A lost event in the clearing cycle
         // shows as a shortfall whenever the cut falls inside the burst. The clear goes 20 pclk periods
         // after the read, against a second burst 90 cycles after the first, so that the pclk edges
-        // have moved by only 0.09 cycles.
+        // have moved by only 0.09 cycles. Counter 100 + i stands for RULE_FIRES of rule i, as in the
+        // model's clear events.
         task clear_sweep(string what, bit [19:0] address, int counter);
             jam_packet burst [$];
             jam_packet line [$];
             bit [31:0] counted_at [string];
             bit [31:0] kept_at [string];
             bit [31:0] value;
-            bit [31:0] level = 32'd0;
+            bit [31:0] quiet_count = 32'd0;
             string read_key;
             string clear_key;
             realtime launch;
@@ -1905,12 +1973,12 @@ package jam_bench_env_pkg;
                     await_edge(start + offset);
                     launch = $realtime;
                     keyed_transfer(start, 1'b0, address, value, read_key);
-                    counted_at[read_key] = value - level;
+                    counted_at[read_key] = value - quiet_count;
                     #(launch + 80.5 - $realtime);
                     keyed_transfer(start + 90, 1'b1, address, value, clear_key);
                     wait_cycles(30);
-                    read_register(address, level);
-                    kept_at[clear_key] = level;
+                    read_register(address, quiet_count);
+                    kept_at[clear_key] = quiet_count;
                     checkpoint();
                     if (read_key == clear_key) break;
                 end
@@ -1958,8 +2026,6 @@ package jam_bench_env_pkg;
             int from;
             int widest;
             int aim;
-            int first;
-            int last;
 
             stage(entry(HOLD, 32'hFFFF_FF00, 32'd0, 32'd0));
             for (int rule = 0; rule < rules; rule++) write_entry(rule, 255);
@@ -2128,6 +2194,21 @@ package jam_bench_env_pkg;
                 if (value !== staging) fail($sformatf("last rule entry 17 reads %032h for %032h", value, staging));
                 read_entry(TEMPLATE_TARGET, 17, value);
                 if (value !== {64'd0, staging[63:0]}) fail($sformatf("template entry 17 reads %032h for %016h", value, staging[63:0]));
+            end
+
+            // an entry of every rule, each with its own low word, read back through its own readback path
+            phase("an entry of every rule, read back");
+            stage({32'h3C3C_C3C3, 32'hC3C3_3C3C, 32'h0F0F_F0F0, 32'h0000_0000});
+            for (int rule = 0; rule < rules; rule++) begin
+                write_register(STAGE0, 32'hE000_0000 | (32'h0001_0001 * rule));
+                staging[31:0] = 32'hE000_0000 | (32'h0001_0001 * rule);
+                write_entry(rule, 100 + rule);
+            end
+            for (int rule = 0; rule < rules; rule++) begin
+                read_entry(rule, 100 + rule, value);
+                if (value !== {32'h3C3C_C3C3, 32'hC3C3_3C3C, 32'h0F0F_F0F0, 32'hE000_0000 | (32'h0001_0001 * rule)}) begin
+                    fail($sformatf("rule %0d entry %0d reads %032h", rule, 100 + rule, value));
+                end
             end
 
             // counters count, and a write clears them

@@ -189,6 +189,9 @@ package jam_bench_pkg;
         endfunction
     endclass
 
+    // first receive bit to first transmit bit at the slip FIFO's nominal level
+    localparam int LATENCY = 50;
+
     // expected items against what the far end saw
     class jam_scoreboard;
         jam_item   expected [$];
@@ -381,6 +384,9 @@ package jam_bench_pkg;
                     bit quiet = excess == 0 && item.rx_start + 30 - last_accept_cycle > 200 && item.rx_start + 30 - last_delete_cycle > 200;
                     latencies.push_back(seen.tx_start - item.rx_start);
                     latency_quiet.push_back(quiet);
+                    if (seen.tx_start - item.rx_start < LATENCY) begin
+                        fail($sformatf("%s left %0d cycles after it arrived, sooner than the %0d at the nominal level", item.describe(), seen.tx_start - item.rx_start, LATENCY));
+                    end
                     if (quiet && first_quiet_latency < 0) first_quiet_latency = seen.tx_start - item.rx_start;
                 end
                 sent(seen.value, item.is_data, item.in_frame, item.frame_id);
