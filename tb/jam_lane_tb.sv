@@ -7,13 +7,28 @@ module jam_lane_tb;
     jam_bench_if bus ();
     wire [15:0] scan_out;
 
+    // Outputs reach the interface only when they change. Verilator wakes a virtual interface's readers
+    // on every write of a member, so a netlist that writes its output port in the same block as it
+    // reads an input from the interface would otherwise wake itself without end.
+    wire [19:0] tx_data;
+    wire [7:0]  trig_out;
+    wire [31:0] apb_prdata;
+    wire        apb_pready;
+    wire        apb_pslverr;
+
+    always @* if (bus.tx_data !== tx_data) bus.tx_data = tx_data;
+    always @* if (bus.trig_out !== trig_out) bus.trig_out = trig_out;
+    always @* if (bus.apb_prdata !== apb_prdata) bus.apb_prdata = apb_prdata;
+    always @* if (bus.apb_pready !== apb_pready) bus.apb_pready = apb_pready;
+    always @* if (bus.apb_pslverr !== apb_pslverr) bus.apb_pslverr = apb_pslverr;
+
     jam_lane dut (
         .clk_core    (bus.clk_core),
         .rst_core_n  (bus.rst_core_n),
         .rx_data     (bus.rx_data),
-        .tx_data     (bus.tx_data),
+        .tx_data     (tx_data),
         .trig_in     (bus.trig_in),
-        .trig_out    (bus.trig_out),
+        .trig_out    (trig_out),
         .pclk        (bus.pclk),
         .preset_n    (bus.preset_n),
         .apb_paddr   (bus.apb_paddr),
@@ -21,9 +36,9 @@ module jam_lane_tb;
         .apb_penable (bus.apb_penable),
         .apb_pwrite  (bus.apb_pwrite),
         .apb_pwdata  (bus.apb_pwdata),
-        .apb_prdata  (bus.apb_prdata),
-        .apb_pready  (bus.apb_pready),
-        .apb_pslverr (bus.apb_pslverr),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
         .scan_in     (16'd0),
         .scan_out    (scan_out),
         .scan_en     (1'b0),
