@@ -80,3 +80,25 @@ include tools/dft.mk
 scan-shift: $(SCAN_SHIFT_RESULTS)
 
 reset-x: $(RESET_X_RESULTS)
+
+# every run of the top-level bench in the four-state simulator, on the RTL
+BENCH_RUNS := workload reset fec rules crc review registers sweep timing
+BENCH_SIM_DIR := build/bench-sim
+BENCH_SIM_LIST := $(BENCH_SIM_DIR)/files.f
+BENCH_SIM_SOURCES := design.json $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') $(wildcard macros/*.v)
+
+$(BENCH_SIM_DIR)/inputs.sha: $(BENCH_SIM_SOURCES) content-stamps
+	$(call content_stamp,$(BENCH_SIM_SOURCES),$(SIMULATE_LIST))
+
+$(BENCH_SIM_LIST): $(BENCH_SIM_DIR)/inputs.sha
+	$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
+	ls macros/*.v >> $@
+	echo $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $@
+
+$(BENCH_SIM_DIR)/%.log: $(BENCH_SIM_LIST)
+	$(SIMULATE_LIST) jam_lane_tb $(BENCH_SIM_LIST) +test=$* > $@.part 2>&1 || { tail -5 $@.part; exit 1; }
+	grep -q "BENCH PASS" $@.part || { tail -5 $@.part; exit 1; }
+	mv $@.part $@
+
+.PHONY: bench-sim
+bench-sim: $(addprefix $(BENCH_SIM_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
