@@ -20,9 +20,23 @@ final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 # the whole flow to GDS, then the whole sign-off, which takes the better part of an hour at this size
 .PHONY: signoff
 # with the project's own scan shift and reset checks beside it
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	status=0; signoff run signoff/jam_lane.toml -j $(THREADS) || status=$$?; \
-	    $(MAKE) -k scan-shift reset-x || status=1; exit $$status
+	status=0; signoff run signoff/jam_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	    $(MAKE) -k own-checks || status=1; exit $$status
+
+# the targets that the sign-off command does not measure, on the routed layout
+.PHONY: own-checks check-slvt-final clock-report
+own-checks: scan-shift reset-x check-slvt-final check-floorplan clock-report
+
+check-slvt-final: $(FINAL_DEF)
+	$(PYTHON) scripts/cells.py --def $(FINAL_DEF) --max-slvt 25
+
+# skew and insertion delay at each corner, and the port registers around the mean arrival
+clock-report: $(ROUTE_DEF)
+	grep -E "insertion_ps|mean_arrival|clock_pins_over" $(ROUTE_DIR)/clocks.rpt
+	! grep -E "mean_arrival.* MISS " $(ROUTE_DIR)/clocks.rpt
 
 picture: $(PLACE_PICTURE)
 
