@@ -116,3 +116,9 @@ $(BENCH_SIM_DIR)/%.log: $(BENCH_SIM_LIST)
 
 .PHONY: bench-sim
 bench-sim: $(addprefix $(BENCH_SIM_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
+
+# the layout picture of the README, from the routed layout
+.PHONY: layout-picture
+layout-picture: $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/jam_lane_layout.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
