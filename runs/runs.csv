@@ -9,3 +9,4 @@ route-4,route,95.2,0.0,8.1,0,0,11127,0.575,signoff --only timing and layout,SLVT
 ir-1,route,,,,,,,,flow/ir.tcl,static drop 0.70% VDD and 0.75% VSS at TT with bounded activity; 5.3% with propagated activity
 pad-1,route,32.8,0.0,6.8,0,0,11555.3,0.577,flow (extracted),RS encoder padding taken out for one run; its paths became the worst; padding kept
 route-5,route,53.1,0.0,8.6,0,0,11257,0.577,signoff --only timing and layout,RTL of the APB read fix; timing and layout pass but power and ir cannot run; DRC and LVS passed on route-4
+signoff-1,final,53.1,0.0,8.6,0,0,11257.1,0.577,signoff (whole run),make signoff from a clean checkout of 4ba9826: SIGNOFF PASS in func and shift at SS TT FF; power 136.6 mW; IR 2.12% VDD 2.23% VSS

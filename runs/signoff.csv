@@ -1,0 +1,17 @@
+name,figure,value
+jam_lane,bench_latency_cycles,50
+jam_lane,bench_line_bits_per_cycle,20
+jam_lane,cell_area_um2,11257.1
+jam_lane,core_area_um2,70334.4
+jam_lane,die_area_um2,72691.7
+jam_lane,excepted_endpoints,15755
+jam_lane,exceptions,21
+jam_lane,hold_slack_ns,0.008555
+jam_lane,max_delays_ns,0.888888
+jam_lane,multicycles,3
+jam_lane,period_ns,0.888888
+jam_lane,power_mw,136.586
+jam_lane,setup_slack_ns,0.053145
+jam_lane,synth_cells,49576
+jam_lane,timed_endpoints,59328
+jam_lane,wire_length_um,839785
