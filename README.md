@@ -8,69 +8,77 @@ rate. It is built flat in ASAP7 with about 50,000 cells and 22 SRAM macros.
 
 ![routed layout](doc/jam_lane_layout.png)
 
-The picture, made by `flow/picture.tcl` from the routed layout of run route-4,
-shows the rule SRAMs in two rows of facing pairs, each channel holding the
-logic of its two rules, the band between the rows, receive on the west and
-transmit on the east.
+The picture, made by `flow/picture.tcl` (`make layout-picture`) from the
+routed layout of the whole sign-off run signoff-1, shows the rule SRAMs in two
+rows of facing pairs, each channel holding the logic of its two rules, the band
+between the rows, receive on the west and transmit on the east.
 
 ## Targets and results
 
-Each figure names the run that made it; `runs/runs.csv` lists the runs and
-`runs/` keeps their records. The layout figures are from route-5, built from
-commit 08e7c33 (the RTL and flow of this revision).
+The whole sign-off run signoff-1 (`make signoff`, from a clean checkout of
+commit 4ba9826) gave **SIGNOFF PASS** in both modes, func and shift, at SS,
+TT and FF, and the project's own checks beside it passed. Each figure names
+the run that made it; `runs/runs.csv` lists the runs, `runs/signoff.csv` holds
+the recorded sign-off figures and `runs/` keeps the records.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C, 5% OCV | 888.888 ps | setup slack +53.1 ps | route-5, sign-off timing |
-| hold, 6 ps uncertainty | slack >= 0 | +21.6 ps SS, +8.6 ps FF | route-5, sign-off timing |
-| receive and transmit ports | 356 ps | met, port skew 12.9 ps | route-5, sign-off timing |
-| trigger ports | 578 ps | met | route-5, sign-off timing |
-| APB ports | 2.0 ns | met | route-5, sign-off timing |
-| max transition | 100 ps | met | route-5, sign-off electrical |
-| clock skew, clock-pin slew | | 26.9 ps, 26.0 ps | route-5, sign-off clocks |
-| SLVT share | at most 25% | 8.3% | route-5, own threshold check |
-| static IR drop per rail | 3% | 0.68% VDD, 0.68% VSS, own estimate | route-5, flow's IR stage; sign-off `ir` not run |
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 888.888 ps | setup slack +53.1 ps | signoff-1, slack |
+| hold, 6 ps uncertainty | slack >= 0 | +21.6 ps SS, +8.6 ps FF | signoff-1, slack |
+| shift mode at 10 ns | slack >= 0 | setup +488.4 ps, hold +8.6 ps | signoff-1, slack |
+| receive and transmit ports | 356 ps | met | signoff-1, slack and clocks |
+| trigger ports | 578 ps | met | signoff-1, slack and clocks |
+| APB ports | 2.0 ns | met | signoff-1, slack |
+| max transition | 100 ps | met | signoff-1, electrical |
+| clock skew and insertion (SS) | | 24.0 ps over 13,241 registers, 296 to 320 ps | signoff-1, own clock report |
+| SLVT share | at most 25% | 8.3% | signoff-1, own threshold check |
+| power on the workload (TT) | | 136.6 mW, 107.9 mW of it SRAMs (estimate) | signoff-1, power |
+| static IR drop per rail | 3% | 2.12% VDD, 2.23% VSS (estimate) | signoff-1, ir |
 | latency | at most 56 cycles | 50 | bench `workload` |
 | throughput | 20 bits a cycle | 20.00 | bench `workload` |
-| cells | about 50,000 | 49,579 at synthesis, 49,151 logic cells | synth-1; sign-off size on route-5 |
-| starting utilization, aspect | 52%, 1.5:1 | 52.0%, 324.8 x 216.5 um | floorplan check |
+| cells | about 50,000 | 49,151 logic cells (49,576 with ties and gates) | signoff-1, size |
+| starting utilization, aspect | 52%, 1.5:1 | 52.0%, 324.81 x 216.54 um core | signoff-1, floorplan check |
 | placed WNS at SS | within 5% (-44 ps) | +65.0 ps | place-1 |
-| signal layers | M1 to M7 | met | route-5, sign-off routing |
-| router violations, overflow | none | 0, 0 | route-5 |
-| DRC, LVS | clean | pass (DRC on 152 of 759 windows, as the command samples) | route-5, sign-off decks |
-| equivalence, RTL comparison | proved | pass | route-5, sign-off equiv and rtl |
-| crossings, structure | | pass | route-5, sign-off |
-| coverage | 90% of lines and branches | 99.8%, 99.6% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | bars passed; 7 survivors of the first draw still need tests | sign-off mutants |
-| scan chains | 16, balanced within 10% | 882 to 883 core flops a chain, 95 pclk | shift simulation on route-5 |
+| signal layers | M1 to M7 | met | signoff-1, routing |
+| router violations | none | 0 | signoff-1, routing |
+| DRC, LVS | clean | pass (DRC on 152 of 759 windows, as the command samples) | signoff-1, drc and lvs |
+| equivalence, RTL comparison | proved | pass | signoff-1, equiv and rtl |
+| gate-level simulation | every run | 18 of 18 on both netlists | signoff-1, gatesim |
+| crossings, structure | | pass | signoff-1 |
+| coverage | 90% of lines and branches | 99.8%, 99.6% | signoff-1, coverage |
+| mutants | 85% and 70% caught | 27 of 30, 18 of 20 | signoff-1, mutants |
+| scan chains | 16, balanced within 10% | 882 to 883 core flops a chain, 95 pclk | signoff-1, own scan shift |
+
+SRAM timing, power and drop rest on the kit's typical-only SRAM views and the
+stated SRAM powers, so they are estimates. jam_lane is one flat level, so there
+is no flat timing across a hierarchy to run.
 
 ## Status
 
-Closed in this revision:
+The RTL is frozen at commit 3315df3 (`runs/rtl_freeze.rst`, with the outline
+figures). A later RTL change needs a reason from a report, a review finding or
+a failing test.
+
+Closed:
 
 - specification, interface description and design review table;
 - the whole RTL at 20 rules, its reference model and the top-level testbench,
-  whose runs pass in Verilator and the four-state simulator;
-- synthesis, floorplan, scan stitching, clock tree, routing and GDS; on the
-  routed layout sign-off's timing, layout, logic, crossing, DRC and LVS checks
-  pass;
-- the scan shift through all 16 chains and the four-state reset run of the
-  routed netlist (own scripts, `make scan-shift` and `make reset-x`);
+  whose nine runs pass in Verilator and in the four-state simulator;
+- synthesis, floorplan, scan stitching, clock tree, routing and GDS;
+- the whole sign-off run of the routed base layout, SIGNOFF PASS, recorded in
+  `runs/signoff.csv`, with the scan shift, the four-state reset run and the
+  other own checks passing beside it;
 - CI: bench, coverage, mutants, the flow through placement with its own checks,
   equivalence of the placed netlist and the early sign-off.
 
-Open, with the reason (each sign-off miss stands in `signoff/pending`):
+Open:
 
-- gate-level simulation, power and the sign-off IR drop: the bench's runs do
-  not settle on either netlist in Verilator, because a zero-delay loop runs
-  between the bench's APB wait and `apb_pready`, which the APB reset
-  multiplexer feeds. The workload therefore gives no activity, and the drop
-  figure above is the flow's own estimate.
-- seven mutants of the first draw survive and still need better tests.
-- no whole sign-off run in one piece has been recorded.
-- RTL freeze is not declared, and the ECO revision is not started.
-
-The lane is not signed off.
+- five mutants survive the default draw; the verification plan gives for each
+  the reason that no port shows it.
+- the ECO revision (raised hold margin and 80 ps signal transition) is not
+  started.
+- the assertion in the rule SRAM wrapper fires before reset from a random
+  start, so the gate-level runs keep the design's assertions off.
 
 ## Use
 
@@ -86,6 +94,11 @@ early sign-off of the placed layout.
 | target | does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow to placement, in `build/flow` |
+| `make final` | the flow to the routed layout and GDS |
+| `make signoff` | the flow, the whole sign-off and the own checks (`SIGNOFF_FLAGS=--record` records it) |
+| `make own-checks` | scan shift, reset run, SLVT share, floorplan and clock report on the layout |
+| `make bench-sim` | every run of the top-level bench in the four-state simulator |
+| `make layout-picture` | the picture above, from the routed layout |
 | `make unit` | the unit benches of every unit |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make early` | early sign-off of the placed layout |
