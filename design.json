@@ -69,7 +69,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 11,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

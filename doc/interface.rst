@@ -64,9 +64,10 @@ Receive and transmit
 one. After reset the transmitter sends IDLE codewords. Codeword lock on receive
 takes at least 20 codewords; the transmitter then takes the receive phase once,
 and a codeword received after that is sent 50 cycles after it arrived (first
-bit to first bit) while the slip FIFO is at its nominal level. An insert, or an
-edit that makes the packer start a packet with IDLE, delays the stream by up to
-one codeword until the slip FIFO has dropped as much fill. The bench measures
+bit to first bit) while the slip FIFO is at its nominal level. An insert delays the
+stream by the dwords it adds, and an insert or an edit that makes the packer
+start a packet with IDLE by those IDLE as well, until the slip FIFO has dropped
+as much fill. The bench measures
 the latency. While the core is in reset, ``rx_data`` is ignored and ``tx_data`` is
 zero.
 

@@ -82,7 +82,8 @@ the line is quiet and compared exactly, with two bounds instead: FILL_DROPPED
 lies between the inserted dwords less the deleted ones and 16, and the number
 of fill dwords received, and the two decoder counters after a core reset count
 no more codewords than have arrived since the release, since the decoder runs
-while the lane hunts.
+while the lane hunts. Single inserts on a quiet line are checked more closely,
+as described below.
 
 The latency is measured on the first dword of every received codeword that
 arrives at the far end. In every run none may leave sooner than 50 cycles after
@@ -93,6 +94,31 @@ The sweep run checks that each rule pulses each of the 8 trigger outputs in
 a cycle in which no other rule pulses that output, so that a request bit of
 any rule that is lost before the merge is seen. The model records these pulses
 and the run fails if a (rule, bit) pair is missing after the eight rounds.
+
+Fill dropped after an insert
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification does not fix the exact FILL_DROPPED count of an insert. The
+slip FIFO drops one fill dword for each dword of excess. After an insert of
+primitives on a quiet line the excess is the run plus every IDLE that the
+packer sent in place of a dword that the insert still held at the packer's
+take, and how many dwords the insert holds past the take depends on the cycles
+that the insert unit spends on a run, which the specification leaves open. The
+registers run therefore makes those IDLE visible. The line carries ALIGN as its
+fill, so that every IDLE at ``tx_data`` comes from the packer, and a rule
+inserts a run of L HOLD primitives on an R_RDY in slot 0 of a codeword, once
+for each L from 1 to 8. FILL_DROPPED is read before each insert and 200 cycles
+after it, and its rise must equal L plus the IDLE seen at the far end, which is
+the tightest count that the specification gives.
+
+Those IDLE must lie in the codeword sent 50 cycles after the insert's own,
+since that take is the only one the insert can make late. The FIFO never drops
+fill below its nominal level, so every later take finds a whole codeword. The
+exception is an insert whose length plus its IDLE comes to 8 or more. The run
+and its delay then reach past the 7 empty cycles before the next codeword,
+which is held as well, so IDLE in later codewords are accepted. On the RTL
+every insert of L dwords raises FILL_DROPPED by exactly L + 1, with one IDLE in
+the insert's own codeword.
 
 Transfers timed against the line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -122,6 +148,18 @@ consecutive cycles are left without one, so that at least one disable lands in
 a cycle in which the rule fires. Every dword compared before the write uses the
 old fields and every one after it is masked, so a deleted dword or a pulse on
 the new output fails the run.
+
+The interface fixes when the armed bit of a rule armed by SOF clears, in dwords
+rather than cycles: the rule is armed up to and including EOF, so once its
+count includes the EOF it reads as disarmed until the next SOF has been
+compared. Every rule is armed by SOF and counts EOF alone, and the burst is a
+frame of SOF, six HOLD and EOF, with EOF in slot 7, followed by an SOF in slot
+0 of the next codeword, 8 cycles later. A read of RULE_STATE with count 1
+falls in that gap and must show the rule disarmed, and a read with count 0 must
+show it armed. Since the count comes from the same register, the cycle in which
+the read acts need not be known. The reads start about 25 cycles after the
+burst and move by a cycle on each try, up to 10 tries, until each rule has a
+read in the gap. On the RTL the first read of every rule lands there.
 
 Runs
 ----
@@ -191,7 +229,8 @@ registers  reset values, ignored address bits, unmapped          R1
            staging, rule and template entries in complementary
            patterns, an entry of every rule with its own low
            word, refused entry targets, counters and their
-           clearing writes
+           clearing writes; FILL_DROPPED after inserts of 1
+           to 8 primitives on a line of ALIGN
 sweep      every rule unit in every role over eight rounds:
            replace, insert, delete and mark, armed always, by
            trigger input, by another rule's fire and by SOF,
@@ -209,7 +248,8 @@ timing     FRAMES and RULE_FIRES read and cleared against        S3
            after the burst; every rule disabled on a run of
            fires from transfer starts spread over the codeword,
            with a new operation and trigger output in the
-           disabling write
+           disabling write; the armed bit of every rule armed
+           by SOF read between EOF and the next SOF
 =========  ====================================================  ============
 
 The workload also carries primitives that differ from IDLE, ALIGN, SOF or EOF
@@ -236,20 +276,20 @@ figure                      result   limit        run
 ==========================  =======  ===========  ========
 
 The run lengths below are for the build with 20 rules. The processor times
-are those of the sign-off bench check, 10.7 s in all.
+are those of the sign-off bench check, 11.2 s in all.
 
 =========  =======  ===================
 run        cycles   Verilator CPU (s)
 =========  =======  ===================
-workload   30,078   0.8
-reset      23,123   0.9
-fec        38,281   1.6
-rules      35,767   1.5
-crc        11,875   0.5
-review     35,191   1.4
-registers  21,551   0.5
-sweep      80,785   2.6
-timing     31,398   1.0
+workload   30,078   1.1
+reset      23,123   0.8
+fec        38,281   1.3
+rules      35,767   1.2
+crc        11,875   0.4
+review     35,191   1.3
+registers  27,114   0.9
+sweep      80,785   2.9
+timing     36,983   1.4
 =========  =======  ===================
 
 Every run also passes from three random starts and from all ones, with the
@@ -274,9 +314,13 @@ draw       all modules  control      surviving mutants
                         logic
 =========  ===========  ===========  ======================================
 default    27 of 30     18 of 20     5, 11, 17, 91, 98
-seed 2     27 of 30     14 of 20     0, 17, 30, 90, 98, 99, 100, 102, 106
+seed 2     28 of 30     15 of 20     0, 17, 90, 98, 100, 102, 106
 bar        26 of 30     14 of 20
 =========  ===========  ===========  ======================================
+
+Mutants 30 and 99 of the second draw, which survived before, are caught by the
+RULE_STATE reads between EOF and SOF in the timing run and by the inserts on a
+line of ALIGN in the registers run.
 
 Every surviving mutant is listed below with the reason that no run shows it.
 Mutants 5, 11, 17, 91 and 98 of the default draw and 0 and 98 of the second
@@ -328,12 +372,6 @@ seed 2, 17      ``hold`` raised only in the cycle of the phase take's own
                 after codeword lock. The specification has the line carry no
                 frame then, and with only fill at the packer both forms send
                 IDLE. Traffic other than fill at lock is not run (see below).
-seed 2, 30      ``s3_eof`` of rule 6 stuck at 0. A rule armed by SOF is then
-                disarmed by the first dword after EOF instead of by EOF
-                itself. Matching is unchanged, since a dword outside a frame
-                cannot match such a rule. Only the armed bit of RULE_STATE
-                differs, for the at most 8 cycles before the next dword, and
-                the bench reads RULE_STATE only when the line is quiet.
 seed 2, 90      ``apb_prdata`` cleared in every pclk cycle in which no
                 transfer ends. An APB master reads the data only in the cycle
                 with ``apb_pready``, where both forms give the same value.
@@ -343,12 +381,6 @@ seed 2, 98      ``core_ready_seen`` ignored in the bridge's issue term. The
                 with an error and raises no request. The term only reloads the
                 held request fields, which the next real issue overwrites
                 while no request is pending.
-seed 2, 99      Bit 2 of the slip FIFO's excess stuck at 0. After an insert of
-                4 to 7 dwords the FIFO drops more fill than the excess, and
-                the packer fills the shortfall with IDLE. The dwords sent and
-                their latency are unchanged. Only FILL_DROPPED and the places
-                of IDLE at ``tx_data`` differ, and the bench bounds
-                FILL_DROPPED rather than predicting it.
 seed 2, 100     The bridge's ``issued`` update inverted. Transfers then take
                 one pclk cycle more at times, and the interface gives no exact
                 number of wait states.
@@ -370,8 +402,10 @@ rule-fire arming limits, the CRC mark look-ahead, the scrambler start of the
 far-end receiver, the replacement formula, the in-progress refusal, the FRAMES
 count, the core-in-reset window, the RULE_STATE done bit, the ID value, the CRC
 polynomial, the zero ``tx_data`` during reset, an SOF or EOF code recognised
-one bit away from its value, a latency floor of 51 cycles, and trigger output
-bits taken modulo 4 in the sweep.
+one bit away from its value, a latency floor of 51 cycles, trigger output
+bits taken modulo 4 in the sweep, a FILL_DROPPED rise expected one above the run
+and its IDLE, and RULE_STATE reads aimed 60 cycles after the burst, which never
+fall between EOF and SOF.
 
 The newer checks were also seen to fail on wrong designs, the mutants of the
 two draws and the changed copies that ``tests/cases/bench/faults.tsv`` lists:
@@ -389,6 +423,12 @@ clears alone                any register write clearing LOCK_LOSS
 readback of every rule      rule 7's readback loaded in the wrong cycles
 control rewrite             a control write clearing rule 0's state
 arming chains               rule 6 taking rule 4's fire
+fill dropped after inserts  the slip FIFO's excess loaded with bit 2 clear at
+                            a take (mutant 99 of the second draw)
+armed bit after EOF         rule 6's EOF flag held at 0 in its compare stage
+                            (mutant 30 of the second draw)
+rule SRAM write-data        write data that changes in the write cycle, in the
+assertion                   ``registers`` run of the four-state simulator
 ==========================  ==================================================
 
 Readings of the specification
@@ -415,17 +455,25 @@ run depends on the other readings.
   transfer only as a window.
 - No dword leaves sooner than 50 cycles after it arrived, since inserts and
   packet alignment only delay the stream.
+- The packer takes a codeword as soon as its eighth dword has reached it at the
+  nominal level, as the latency budget gives, so each cycle that an insert
+  holds the stream beyond its run shows as one IDLE in the insert's own
+  codeword.
+- The fields of RULE_STATE come from one clk_core cycle, as a counter's value
+  does.
 
 What is not checked
 -------------------
 
-- The exact refusals of inserts between the certain cases above, and the
-  exact FILL_DROPPED count, which depend on the timing of the insert unit and
-  the slip FIFO. An insert of L dwords on an otherwise quiet line raises
-  FILL_DROPPED by L + 1 or L + 2.
+- The exact refusals of inserts between the certain cases above, which
+  depend on the timing of the insert unit and the slip FIFO.
+- The FILL_DROPPED count after inserts in traffic or of data dwords, which is
+  only bounded. Data runs also make the packer start packets with IDLE, which
+  on the RTL gives L + 1 or L + 2 for a run of L on a quiet line of IDLE.
 - A clearing write and an event in the same cycle on counters other than
   FRAMES and rule 0's RULE_FIRES. The others are instances of the same logic.
-- RULE_STATE while dwords pass, and the output cycle of a rule disable against
+- RULE_STATE while dwords pass, apart from the armed bit of rules armed by SOF
+  between EOF and the next SOF, and the output cycle of a rule disable against
   a clear at the same timing.
 - Dwords other than fill at the packer while the transmitter takes the
   receive phase, for which the interface states no outcome.

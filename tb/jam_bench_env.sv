@@ -97,14 +97,15 @@ package jam_bench_env_pkg;
         int                 trig_checked = 0;
         bit                 trig_stopped [8];
         int                 processed_start = 0;
+        bit [31:0]          line_fill = IDLE;
 
 
         // transmitter into rx_data
         // Each queue is tested and popped in plain statements. With a packed struct, Verilator runs a
         // pop_front() in an arm of ?: before the condition, which lost the last packet of an odd count.
         function void append_codeword();
-            jam_packet first = idle_packet();
-            jam_packet second = idle_packet();
+            jam_packet first = fill_packet();
+            jam_packet second = fill_packet();
             bit [149:0] first_errors = 150'd0;
             bit [149:0] second_errors = 150'd0;
             jam_codeword_record record = new();
@@ -127,6 +128,11 @@ package jam_bench_env_pkg;
             records.push_back(record);
             line_bits |= 640'(record.bits) << line_count;
             line_count += 300;
+        endfunction
+
+        function jam_packet fill_packet();
+            jam_line_dword fill = primitive_dword(line_fill);
+            return make_packet(fill, fill, fill, fill);
         endfunction
 
         function void line_step();
@@ -2054,6 +2060,57 @@ package jam_bench_env_pkg;
             drain();
         endtask
 
+        // RULE_STATE of every rule armed by SOF, read against a frame whose EOF ends a codeword and
+        // whose next SOF starts the one after, 8 cycles later. The rules count EOF alone, so a read
+        // with count 1 falls between the two and must show the rule disarmed, and one with count 0
+        // must show it armed. Reads start at a pclk edge about 25 cycles after the burst, which brings
+        // them into that gap, and move out a cycle a try until one of each rule lands there.
+        task arm_state_sweep();
+            jam_packet line [$];
+            bit [31:0] value;
+            string key;
+            int start;
+            int aim;
+            int reads = 0;
+            bit between;
+
+            line.push_back(make_packet(primitive_dword(SOF), hold_dword(), hold_dword(), hold_dword()));
+            line.push_back(make_packet(hold_dword(), hold_dword(), hold_dword(), eof_dword()));
+            line.push_back(make_packet(primitive_dword(SOF), hold_dword(), hold_dword(), hold_dword()));
+            line.push_back(make_packet(hold_dword(), hold_dword(), hold_dword(), hold_dword()));
+            stage(entry(EOF, 32'hFFFF_FF00, 32'd0, 32'd0));
+            for (int rule = 0; rule < rules; rule++) write_entry(rule, 255);
+            for (int rule = 0; rule < rules; rule++) set_count(rule, 2);
+            for (int rule = 0; rule < rules; rule++) set_control(rule, control_word(1, 1, OP_MARK, 0, TAG_PRIMITIVE, ARM_FRAME, 0, 0, 0));
+            place_burst(line, start);
+            for (int rule = 0; rule < rules; rule++) begin
+                between = 1'b0;
+                for (int trial = 0; trial < 10 && !between; trial++) begin
+                    aim = 25 + ((trial % 2) ? -(trial + 1) / 2 : trial / 2);
+                    place_burst(line, start);
+                    await_edge(start + aim);
+                    keyed_transfer(start, 1'b0, rule_address(rule, RULE_STATE), value, key);
+                    reads++;
+                    if (value == 32'h0000_0004) begin
+                        between = 1'b1;
+                    end else if (value != 32'h0000_0001) begin
+                        fail($sformatf("RULE_STATE of rule %0d armed by SOF reads %08h at pclk edges %s of a frame ending in EOF: armed %0d with count %0d",
+                                       rule, value, key, value[0], value[9:2]));
+                    end
+                end
+                if (!between) fail($sformatf("no read of rule %0d's RULE_STATE fell between EOF and the next SOF", rule));
+            end
+            phase($sformatf("%0d reads of RULE_STATE for %0d rules", reads, rules));
+            wait_line_empty();
+            line.delete();
+            line.push_back(make_packet(eof_dword(), idle_dword(), idle_dword(), idle_dword()));
+            send_packets(line);
+            drain(100);
+            checkpoint();
+            expect_counters("rules armed by SOF");
+            for (int rule = 0; rule < rules; rule++) set_control(rule, 32'd0);
+        endtask
+
         // writes timed against line events
         task run_timing();
             stage(NO_MATCH);
@@ -2080,6 +2137,65 @@ package jam_bench_env_pkg;
             disable_sweep();
             checkpoint();
             expect_counters("rules disabled on a run of fires");
+
+            phase("RULE_STATE of rules armed by SOF between EOF and the next SOF");
+            arm_state_sweep();
+        endtask
+
+        // Inserts of 1 to 8 primitives, each on the first dword of a codeword of ALIGN. The FIFO drops
+        // the run and every IDLE that the packer sent for a dword that the insert still held at its
+        // take, no more, and with ALIGN as the fill those IDLE are seen at tx_data. They belong to the
+        // codeword sent 50 cycles after the insert's own. A later one is right only when the run and
+        // that stall fill the gap to the next codeword, so that it is held too.
+        task insert_drops();
+            jam_packet burst [$];
+            jam_line_dword fill;
+            bit [31:0] dropped_first;
+            bit [31:0] dropped_last;
+            int rule = 1;
+            int start;
+            int stall;
+            int padded;
+
+            for (int index = 0; index < 8; index++) program_template(64 + index, 1'b0, HOLD);
+            stage(entry(R_RDY, 32'hFFFF_FF00, 32'd0, 32'd0));
+            write_entry(rule, 255);
+            line_fill = ALIGN;
+            fill = primitive_dword(ALIGN);
+            burst.push_back(make_packet(primitive_dword(R_RDY), fill, fill, fill));
+            burst.push_back(make_packet(fill, fill, fill, fill));
+            for (int length = 1; length <= 8; length++) begin
+                set_control(rule, 32'd0);
+                set_count(rule, 1, 64, length);
+                set_control(rule, control_word(1, 1, OP_INSERT, 0, TAG_PRIMITIVE, ARM_ALWAYS, 0, 0, 0));
+                wait_line_empty();
+                wait_cycles(60);
+                read_register(FILL_DROPPED, dropped_first);
+                receiver.idle_seen.delete();
+                receiver.idle_watch = 1'b1;
+                place_burst(burst, start);
+                wait_cycles(200);
+                receiver.idle_watch = 1'b0;
+                read_register(FILL_DROPPED, dropped_last);
+                stall = receiver.idle_seen.exists(start + LATENCY) ? receiver.idle_seen[start + LATENCY] : 0;
+                padded = 0;
+                foreach (receiver.idle_seen[tx_start]) begin
+                    padded += receiver.idle_seen[tx_start];
+                    if (tx_start != start + LATENCY && length + stall < 8) begin
+                        fail($sformatf("an insert of %0d dwords on a line of ALIGN: %0d IDLE in the codeword sent at cycle %0d, later than the insert's own at cycle %0d (%0d IDLE)",
+                                       length, receiver.idle_seen[tx_start], tx_start, start + LATENCY, stall));
+                    end
+                end
+                phase($sformatf("an insert of %0d: FILL_DROPPED up by %0d, %0d IDLE sent in place of held dwords", length, dropped_last - dropped_first, padded));
+                if (dropped_last - dropped_first != 32'(length + padded)) begin
+                    fail($sformatf("an insert of %0d dwords on a line of ALIGN raises FILL_DROPPED by %0d, with %0d IDLE sent for held dwords",
+                                   length, dropped_last - dropped_first, padded));
+                end
+            end
+            set_control(rule, 32'd0);
+            line_fill = IDLE;
+            wait_line_empty();
+            wait_cycles(60);
         endtask
 
         // the register map
@@ -2229,6 +2345,12 @@ package jam_bench_env_pkg;
             drain(20);
             checkpoint();
             expect_counters("after clearing");
+
+            // FILL_DROPPED after inserts on a quiet line
+            phase("FILL_DROPPED after inserts on a quiet line");
+            insert_drops();
+            checkpoint();
+            expect_counters("inserts on a quiet line");
         endtask
 
         task run(string name);

@@ -40,6 +40,8 @@ package jam_bench_pkg;
         bit           first_after_break;
         bit           reset_seen;
         int           phase_cycle;
+        bit           idle_watch;
+        int           idle_seen [int];
 
         function new();
             state = RECEIVER_WAIT;
@@ -55,6 +57,7 @@ package jam_bench_pkg;
             first_after_break = 1'b0;
             reset_seen = 1'b0;
             phase_cycle = 0;
+            idle_watch = 1'b0;
         endfunction
 
         function void core_reset();
@@ -171,7 +174,10 @@ package jam_bench_pkg;
                     failures.push_back($sformatf("control byte %02h with bits 7:3 set at cycle %0d", payload[half][7:0], start));
                 end
                 for (int slot = 0; slot < 4; slot++) begin
-                    if (!packet.is_data[slot] && is_fill_value(packet.slot[slot])) continue;
+                    if (!packet.is_data[slot] && is_fill_value(packet.slot[slot])) begin
+                        if (idle_watch && same_primitive(packet.slot[slot], IDLE)) idle_seen[start] = idle_seen.exists(start) ? idle_seen[start] + 1 : 1;
+                        continue;
+                    end
                     add(packet.slot[slot], packet.is_data[slot], 1'b0, 4 * half + slot, start);
                 end
             end
