@@ -157,3 +157,36 @@ check-floorplan-cases: $(FLOORPLAN_DB)
 	    then echo "FAIL  floorplan checks pass $$name"; exit 1; \
 	    else echo "pass  floorplan checks fail $$name"; fi; \
 	done
+
+# hand-off views: abstract, a timing view a corner (each in a session of its own), and the SDC of each mode
+# with the routed tree's port budgets
+HANDOFF_DIR := build/handoff
+HANDOFF_INPUTS := $(ROUTE_DB) $(FINAL_DIR)/jam_lane.spef flow/setup.tcl flow/handoff.tcl
+HANDOFF_RUN = OUT_DIR=$(HANDOFF_DIR) ROUTE_DB=$(ROUTE_DB) SPEF=$(FINAL_DIR)/jam_lane.spef THREADS=4
+
+$(FINAL_DIR)/jam_lane.spef: $(FINAL_DEF)
+
+$(HANDOFF_DIR)/jam_lane.lef: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_RUN) VIEW=lef $(LAYPNR) -exit -log $(HANDOFF_DIR)/lef.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_DIR)/lef.log; exit 1; }
+
+$(HANDOFF_DIR)/jam_lane_%.lib: $(HANDOFF_INPUTS) $(SDC_FUNC)
+	@mkdir -p $(HANDOFF_DIR)/$*
+	$(HANDOFF_RUN) OUT_DIR=$(HANDOFF_DIR)/$* VIEW=timing CORNERS=$* SDC=$(SDC_FUNC) \
+	    $(LAYPNR) -exit -log $(HANDOFF_DIR)/$*/timing.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_DIR)/$*/timing.log; exit 1; }
+	mv $(HANDOFF_DIR)/$*/jam_lane_$*.lib $@
+
+$(HANDOFF_DIR)/jam_lane_%.sdc: $(HANDOFF_INPUTS) constraints/jam_lane_%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_RUN) VIEW=sdc CORNERS=slow SDC=constraints/jam_lane_$*.sdc \
+	    $(LAYPNR) -exit -log $(HANDOFF_DIR)/sdc_$*.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/jam_lane.%: $(FINAL_DIR)/jam_lane.%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,jam_lane.gds jam_lane.v jam_lane.spef jam_lane.def jam_lane.lef \
+                 jam_lane_slow.lib jam_lane_typical.lib jam_lane_fast.lib jam_lane_func.sdc jam_lane_shift.sdc)
