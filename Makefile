@@ -122,3 +122,8 @@ bench-sim: $(addprefix $(BENCH_SIM_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
 layout-picture: $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/jam_lane_layout.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+# the views handed to chip integration: GDS, netlist, SPEF, DEF, abstract LEF, a timing view a corner and the
+# SDC of each mode, in build/handoff
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
