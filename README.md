@@ -99,6 +99,7 @@ early sign-off of the placed layout.
 | `make own-checks` | scan shift, reset run, SLVT share, floorplan and clock report on the layout |
 | `make bench-sim` | every run of the top-level bench in the four-state simulator |
 | `make layout-picture` | the picture above, from the routed layout |
+| `make handoff` | GDS, netlist, SPEF, DEF, abstract LEF, a Liberty view a corner and the SDC of each mode, in `build/handoff` |
 | `make unit` | the unit benches of every unit |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make early` | early sign-off of the placed layout |
