@@ -266,7 +266,10 @@ Results
 
 Both simulators pass every run on the RTL. The sign-off command's bench check
 (``signoff run signoff/jam_lane.toml --only lock,design,bench,mutants``)
-passes all nine runs in Verilator. Its figures come from the workload run.
+passes all nine runs in Verilator, and ``make bench-sim`` passes them in the
+four-state simulator. The figures come from the workload run. Sign-off's
+gate-level check passes every run on the synthesized and on the routed netlist
+(whole run signoff-1).
 
 ==========================  =======  ===========  ========
 figure                      result   limit        run
