@@ -159,34 +159,74 @@ check-floorplan-cases: $(FLOORPLAN_DB)
 	done
 
 # hand-off views: abstract, a timing view a corner (each in a session of its own), and the SDC of each mode
-# with the routed tree's port budgets
+# with the routed tree's port budgets; $(1) the views' folder, $(2) the routed database, $(3) its final folder,
+# $(4) the SDC of each mode by name
+define handoff_rules
+$(1)/jam_lane.lef: $(2) $(3)/jam_lane.def flow/setup.tcl flow/handoff.tcl
+	@mkdir -p $(1)
+	OUT_DIR=$(1) ROUTE_DB=$(2) SPEF=$(3)/jam_lane.spef THREADS=4 VIEW=lef \
+	    $(LAYPNR) -exit -log $(1)/lef.log flow/handoff.tcl > /dev/null || { tail -20 $(1)/lef.log; exit 1; }
+
+$(1)/jam_lane_%.lib: $(2) $(3)/jam_lane.def flow/setup.tcl flow/handoff.tcl $(call $(4),func)
+	@mkdir -p $(1)/$$*
+	OUT_DIR=$(1)/$$* ROUTE_DB=$(2) SPEF=$(3)/jam_lane.spef THREADS=4 VIEW=timing CORNERS=$$* SDC=$(call $(4),func) \
+	    $(LAYPNR) -exit -log $(1)/$$*/timing.log flow/handoff.tcl > /dev/null || { tail -20 $(1)/$$*/timing.log; exit 1; }
+	mv $(1)/$$*/jam_lane_$$*.lib $$@
+
+$(1)/jam_lane_func.sdc $(1)/jam_lane_shift.sdc: $(1)/jam_lane_%.sdc: $(2) $(3)/jam_lane.def flow/setup.tcl flow/handoff.tcl \
+    $(call $(4),func) $(call $(4),shift)
+	@mkdir -p $(1)
+	OUT_DIR=$(1) ROUTE_DB=$(2) SPEF=$(3)/jam_lane.spef THREADS=4 VIEW=sdc CORNERS=slow SDC=$$(call $(4),$$*) \
+	    $(LAYPNR) -exit -log $(1)/sdc_$$*.log flow/handoff.tcl > /dev/null || { tail -20 $(1)/sdc_$$*.log; exit 1; }
+	test "$$(notdir $$(call $(4),$$*))" = "jam_lane_$$*.sdc" || mv $(1)/$$(basename $$(notdir $$(call $(4),$$*))).sdc $$@
+
+$(1)/jam_lane.gds $(1)/jam_lane.v $(1)/jam_lane.spef $(1)/jam_lane.def: $(1)/jam_lane.%: $(3)/jam_lane.%
+	@mkdir -p $(1)
+	cp $$< $$@
+endef
+
+base_sdc = constraints/jam_lane_$(1).sdc
+eco_sdc = constraints/jam_lane_$(1)_eco.sdc
 HANDOFF_DIR := build/handoff
-HANDOFF_INPUTS := $(ROUTE_DB) $(FINAL_DIR)/jam_lane.spef flow/setup.tcl flow/handoff.tcl
-HANDOFF_RUN = OUT_DIR=$(HANDOFF_DIR) ROUTE_DB=$(ROUTE_DB) SPEF=$(FINAL_DIR)/jam_lane.spef THREADS=4
+HANDOFF_ECO_DIR := build/handoff/eco
+HANDOFF_FILES := jam_lane.gds jam_lane.v jam_lane.spef jam_lane.def jam_lane.lef jam_lane_slow.lib \
+                 jam_lane_typical.lib jam_lane_fast.lib jam_lane_func.sdc jam_lane_shift.sdc
 
 $(FINAL_DIR)/jam_lane.spef: $(FINAL_DEF)
+$(eval $(call handoff_rules,$(HANDOFF_DIR),$(ROUTE_DB),$(FINAL_DIR),base_sdc))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 
-$(HANDOFF_DIR)/jam_lane.lef: $(HANDOFF_INPUTS)
-	@mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_RUN) VIEW=lef $(LAYPNR) -exit -log $(HANDOFF_DIR)/lef.log flow/handoff.tcl > /dev/null \
-	    || { tail -20 $(HANDOFF_DIR)/lef.log; exit 1; }
+# ECO revision: a script on the base routed database, then the same finish and GDS merge as the base
+ECO_DIR := build/eco
+ECO_DB := $(ECO_DIR)/jam_lane.odb
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_DEF := $(ECO_FINAL_DIR)/jam_lane.def
+ECO_NETLIST := $(ECO_FINAL_DIR)/jam_lane.v
+ECO_GDS := $(ECO_FINAL_DIR)/jam_lane.gds
+ECO_INPUTS := constraints/jam_lane_func_eco.sdc $(SDC_FUNC) flow/setup.tcl eco/eco.tcl tools/hooks/repair_settings.tcl
 
-$(HANDOFF_DIR)/jam_lane_%.lib: $(HANDOFF_INPUTS) $(SDC_FUNC)
-	@mkdir -p $(HANDOFF_DIR)/$*
-	$(HANDOFF_RUN) OUT_DIR=$(HANDOFF_DIR)/$* VIEW=timing CORNERS=$* SDC=$(SDC_FUNC) \
-	    $(LAYPNR) -exit -log $(HANDOFF_DIR)/$*/timing.log flow/handoff.tcl > /dev/null \
-	    || { tail -20 $(HANDOFF_DIR)/$*/timing.log; exit 1; }
-	mv $(HANDOFF_DIR)/$*/jam_lane_$*.lib $@
+$(ECO_DIR)/inputs.sha: $(ROUTE_DB) $(FINAL_DEF) $(ECO_INPUTS) content-stamps
+	$(call content_stamp,$(FINAL_DEF) $(ECO_INPUTS),$(shell $(LAYPNR) -version))
 
-$(HANDOFF_DIR)/jam_lane_%.sdc: $(HANDOFF_INPUTS) constraints/jam_lane_%.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_RUN) VIEW=sdc CORNERS=slow SDC=constraints/jam_lane_$*.sdc \
-	    $(LAYPNR) -exit -log $(HANDOFF_DIR)/sdc_$*.log flow/handoff.tcl > /dev/null \
-	    || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+$(ECO_DB): $(ECO_DIR)/inputs.sha
+	OUT_DIR=$(ECO_DIR) BASE_DB=$(ROUTE_DB) BASE_SPEF=$(FINAL_DIR)/jam_lane.spef SDC=constraints/jam_lane_func_eco.sdc \
+	    THREADS=$(THREADS) CORNERS="slow typical fast" REPAIR_SETTINGS_TCL=tools/hooks/repair_settings.tcl \
+	    $(LAYPNR) -exit -log $(ECO_DIR)/eco.log eco/eco.tcl > /dev/null || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 
-$(HANDOFF_DIR)/jam_lane.%: $(FINAL_DIR)/jam_lane.%
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(ECO_DEF) $(ECO_NETLIST) &: $(ECO_DB) flow/setup.tcl flow/finish.tcl
+	@mkdir -p $(ECO_FINAL_DIR)
+	OUT_DIR=$(ECO_FINAL_DIR) ROUTE_DB=$(ECO_DB) THREADS=$(THREADS) \
+	    $(LAYPNR) -exit -log $(ECO_FINAL_DIR)/finish.log flow/finish.tcl > /dev/null \
+	    || { tail -20 $(ECO_FINAL_DIR)/finish.log; exit 1; }
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,jam_lane.gds jam_lane.v jam_lane.spef jam_lane.def jam_lane.lef \
-                 jam_lane_slow.lib jam_lane_typical.lib jam_lane_fast.lib jam_lane_func.sdc jam_lane_shift.sdc)
+$(ECO_GDS): $(ECO_DEF) scripts/def_to_gds.py
+	$(PYTHON) scripts/def_to_gds.py --def $(ECO_DEF) --top jam_lane --out $@ \
+	    --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	        --gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,--lef $(PLATFORM)/lef/$(macro).lef) \
+	    --allow-empty '^fake(ram|regfile)_'
+
+$(ECO_FINAL_DIR)/jam_lane.spef: $(ECO_DEF)
+$(eval $(call handoff_rules,$(HANDOFF_ECO_DIR),$(ECO_DB),$(ECO_FINAL_DIR),eco_sdc))
+HANDOFF_ECO_VIEWS := $(addprefix $(HANDOFF_ECO_DIR)/,$(HANDOFF_FILES))
