@@ -17,18 +17,42 @@ route: $(ROUTE_DEF)
 
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 
-# the whole flow to GDS, then the whole sign-off, which takes the better part of an hour at this size
-.PHONY: signoff
-# with the project's own scan shift and reset checks beside it
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# both revisions from the flow to GDS, each with the whole sign-off and the own checks beside it, which takes
+# about an hour a revision at this size; SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+.PHONY: signoff signoff-base signoff-eco
 SIGNOFF_FLAGS ?=
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff:
+	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-eco || status=1; exit $$status
+
+signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; signoff run signoff/jam_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	    $(MAKE) -k own-checks || status=1; exit $$status
 
+signoff-eco: $(SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS)
+	status=0; signoff run signoff/jam_lane_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	    $(MAKE) -k own-checks-eco || status=1; exit $$status
+
 # the targets that the sign-off command does not measure, on the routed layout
-.PHONY: own-checks check-slvt-final clock-report
+.PHONY: own-checks own-checks-eco check-slvt-final check-slvt-eco clock-report
 own-checks: scan-shift reset-x check-slvt-final check-floorplan clock-report
+
+# the ECO changes no logic, clock tree or pins, which sign-off's frozen check holds; its share of SLVT cells,
+# of hold buffers and of changed instances is checked on the revised layout
+ECO_LIMITS := --max-moved-pct 2 --max-hold-share-pct 10
+own-checks-eco: check-slvt-eco check-eco-cases
+	cat $(ECO_DIR)/eco.rpt
+	$(PYTHON) scripts/eco_limits.py --report $(ECO_DIR)/eco.rpt $(ECO_LIMITS)
+
+# every planted ECO report fails the limits
+.PHONY: check-eco-cases
+check-eco-cases:
+	for report in tests/cases/eco/*.rpt; do \
+	    if $(PYTHON) scripts/eco_limits.py --report $$report $(ECO_LIMITS) > /dev/null; then \
+	        echo "$$report passes the ECO limits"; exit 1; fi; done
+	@echo "every planted ECO report fails the limits"
+
+check-slvt-eco: $(ECO_DEF)
+	$(PYTHON) scripts/cells.py --def $(ECO_DEF) --max-slvt 25
 
 check-slvt-final: $(FINAL_DEF)
 	$(PYTHON) scripts/cells.py --def $(FINAL_DEF) --max-slvt 25
@@ -127,3 +151,10 @@ layout-picture: $(FINAL_DEF) flow/picture.tcl
 # SDC of each mode, in build/handoff
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
+
+# ECO revision: raised hold margin and 80 ps signal transition, by a script on the base routed database
+.PHONY: eco handoff-eco
+eco: $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
+	cat $(ECO_DIR)/eco.rpt
+
+handoff-eco: $(HANDOFF_ECO_VIEWS)

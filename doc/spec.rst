@@ -496,9 +496,10 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is high, sized for 52%
 starting utilization: the synthesized standard-cell area plus the macro area
-over the core area. The first synthesis gave 7,563 um2 of cells at 20 rules,
-with 28,436 um2 of macros, so the core is about 69,200 um2, or 324.8 x 216.5 um.
-The outline is fixed from the synthesized area at RTL freeze. The table gives
+over the core area. At RTL freeze the synthesized netlist at 20 rules has
+7,562 um2 of cell footprints and the 22 macros have 29,026 um2 of LEF outlines,
+so the core is 324.81 x 216.54 um (70,334 um2, in whole rows and sites) and the
+die, with 2.16 um on each side, 329.13 x 220.86 um. The table gives
 the plan's estimates for the accepted rule counts; 20 came nearest 50,000
 cells at the first synthesis.
 
@@ -558,3 +559,15 @@ SLVT share                 25%       of cells at most
 Port budgets count from the mean clock arrival at the registers, so the clock
 tree's insertion delay does not reduce them, and the port flip-flops stay within
 5% of the period of the mean arrival.
+
+Production stepping
+-------------------
+
+A second revision raises the hold uncertainty to 10 ps at every corner and
+holds signal nets to 80 ps of transition, with clock nets at the base limit of
+100 ps and no setup slack lost at SS. Function, clock tree, macros and pins stay
+as they are. The revision is a script on the base routed layout, which may add
+buffers and delay cells, resize cells and change their threshold within the
+SLVT limit, and move at most 2% of the instances. Hold buffers stay under 10%
+of the cell area. The base is routed with signal nets aimed at 80 ps where that
+costs nothing, so the revision has little left to do.
