@@ -157,4 +157,5 @@ handoff: $(HANDOFF_VIEWS)
 eco: $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
 	cat $(ECO_DIR)/eco.rpt
 
+# the same views of the ECO revision, in build/handoff/eco
 handoff-eco: $(HANDOFF_ECO_VIEWS)

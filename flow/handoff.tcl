@@ -17,15 +17,25 @@ switch $view {
     }
     timing {
         # The timing view is written from the constraints without the port drivers, which it would
-        # otherwise count into every arc. One corner is loaded, so the fast view keeps fast delays.
-        set source [open $::env(SDC)]
-        set text [read $source]
-        close $source
-        set filtered [open $out/timing_view.sdc w]
-        foreach line [split $text "\n"] {
-            if {[string match "set_driving_cell *" $line]} continue
-            puts $filtered $line
+        # otherwise count into every arc. Constraint files that the SDC sources from its own folder are
+        # taken in line. One corner is loaded, so the fast view keeps fast delays.
+        proc constraint_lines {path} {
+            set source [open $path]
+            set text [read $source]
+            close $source
+            set lines {}
+            foreach line [split $text "\n"] {
+                if {[string match "set_driving_cell *" $line]} continue
+                if {[regexp {^source \[file dirname \[info script\]\]/(\S+)$} $line all name]} {
+                    lappend lines {*}[constraint_lines [file join [file dirname $path] $name]]
+                    continue
+                }
+                lappend lines $line
+            }
+            return $lines
         }
+        set filtered [open $out/timing_view.sdc w]
+        puts $filtered [join [constraint_lines $::env(SDC)] "\n"]
         close $filtered
         read_sdc $out/timing_view.sdc
         read_spef $::env(SPEF)
