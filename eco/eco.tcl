@@ -97,11 +97,17 @@ foreach vt {R L SL} {
 # Each round sizes up, by one step, the driver of every net over the signal limit on extracted wires, and
 # repairs hold where the revision's margin is not met. Unchanged cells are locked, so legalizing moves only
 # resized and new cells. The nets on a changed cell are routed again, and every other wire stays as routed.
+#
+# Sign-off times the port paths from the register nearest the mean clock arrival. A change of a thousandth of a
+# picosecond in that mean can swap it for one 2 ps later, which then reads as lost setup on the trigger inputs.
+# The rounds therefore keep 5 ps of setup above the base on this timer, by sizing and threshold swaps alone.
+set setup_aim [expr {$base_setup + 5.0}]
 for {set round 1} {$round <= 4} {incr round} {
     set drivers [slow_drivers]
     set hold [worst_slack min]
-    puts $report [format "round %d slow_drivers %d hold_ps %s" $round [llength $drivers] $hold]
-    if {![llength $drivers] && $hold >= 0} {
+    set setup [worst_slack max]
+    puts $report [format "round %d slow_drivers %d hold_ps %s setup_ps %s" $round [llength $drivers] $hold $setup]
+    if {![llength $drivers] && $hold >= 0 && $setup >= $setup_aim} {
         break
     }
 
@@ -143,6 +149,9 @@ for {set round 1} {$round <= 4} {incr round} {
         set y [expr {($driver_y + $sum_y / $loads) / 2.0 / $microns}]
         insert_buffer -buffer_cell $buffer -net $net -buffer_name eco_slew -net_name eco_slew -location [list $x $y]
         puts $report "buffer after $pin ([get_property $cell ref_name])"
+    }
+    if {$setup < $setup_aim} {
+        repair_timing -setup -setup_margin $setup_aim -sequence {size vt_swap} -skip_cell_moves
     }
     if {$hold < 0} {
         repair_timing -hold -hold_margin 2
