@@ -10,3 +10,5 @@ ir-1,route,,,,,,,,flow/ir.tcl,static drop 0.70% VDD and 0.75% VSS at TT with bou
 pad-1,route,32.8,0.0,6.8,0,0,11555.3,0.577,flow (extracted),RS encoder padding taken out for one run; its paths became the worst; padding kept
 route-5,route,53.1,0.0,8.6,0,0,11257,0.577,signoff --only timing and layout,RTL of the APB read fix; timing and layout pass but power and ir cannot run; DRC and LVS passed on route-4
 signoff-1,final,53.1,0.0,8.6,0,0,11257.1,0.577,signoff (whole run),make signoff from a clean checkout of 4ba9826: SIGNOFF PASS in func and shift at SS TT FF; power 136.6 mW; IR 2.12% VDD 2.23% VSS
+eco-1,eco,51.2,0.0,4.6,0,0,11258.5,0.577,signoff (whole run of the ECO),make signoff-eco from a clean checkout of 62752ca: SIGNOFF PASS with 10 ps hold uncertainty and 80 ps signal transition; setup 1.9 ps under the base from the port budget's reference register
+eco-2,eco,56.5,0.0,4.6,0,0,11258.4,0.577,signoff (whole run of the ECO),make signoff-eco from a clean checkout of af28df6: SIGNOFF PASS; 36 instances changed; 10 moved (0.013%); hold buffers 2.01% of cell area

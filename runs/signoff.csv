@@ -15,3 +15,19 @@ jam_lane,setup_slack_ns,0.053145
 jam_lane,synth_cells,49576
 jam_lane,timed_endpoints,59328
 jam_lane,wire_length_um,839785
+jam_lane_eco,bench_latency_cycles,50
+jam_lane_eco,bench_line_bits_per_cycle,20
+jam_lane_eco,cell_area_um2,11258.4
+jam_lane_eco,core_area_um2,70334.4
+jam_lane_eco,die_area_um2,72691.7
+jam_lane_eco,excepted_endpoints,15755
+jam_lane_eco,exceptions,21
+jam_lane_eco,hold_slack_ns,0.004556
+jam_lane_eco,max_delays_ns,0.888888
+jam_lane_eco,multicycles,3
+jam_lane_eco,period_ns,0.888888
+jam_lane_eco,power_mw,136.586
+jam_lane_eco,setup_slack_ns,0.056472
+jam_lane_eco,synth_cells,49576
+jam_lane_eco,timed_endpoints,59328
+jam_lane_eco,wire_length_um,839820

@@ -49,6 +49,22 @@ the recorded sign-off figures and `runs/` keeps the records.
 | mutants | 85% and 70% caught | 27 of 30, 18 of 20 | signoff-1, mutants |
 | scan chains | 16, balanced within 10% | 882 to 883 core flops a chain, 95 pclk | signoff-1, own scan shift |
 
+The ECO revision (production stepping, `make eco`, record `runs/eco-1.rst`) is a
+script on the routed base layout. Its whole sign-off run eco-2
+(`make signoff-eco`, from a clean checkout of commit af28df6) gave
+**SIGNOFF PASS** against its own configuration, which freezes ports, logic, clock
+tree and pins against the base.
+
+| ECO target (specification) | limit | measured | run |
+|---|---|---|---|
+| hold, 10 ps uncertainty at every corner | slack >= 0 | +17.6 ps SS, +4.6 ps FF | eco-2, slack |
+| signal-net transition | 80 ps (clock nets 100 ps) | met | eco-2, electrical |
+| setup at SS | no loss against the base (+53.1 ps) | +56.5 ps | eco-2, slack |
+| instances moved | at most 2% | 10 (0.013%) | eco-2, ECO report and frozen |
+| instances changed | reported | 36 (16 resized or swapped, 10 buffers added, 10 moved) | eco-2, ECO report |
+| hold buffer area | under 10% of cell area | 2.01% (none added by the ECO) | eco-2, ECO report |
+| function, clock tree, macros, pins | frozen | unchanged | eco-2, frozen, equiv and rtl |
+
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and the
 stated SRAM powers, so they are estimates. jam_lane is one flat level, so there
 is no flat timing across a hierarchy to run.
@@ -69,14 +85,14 @@ Closed:
   `runs/signoff.csv`, with the scan shift, the four-state reset run and the
   other own checks passing beside it;
 - CI: bench, coverage, mutants, the flow through placement with its own checks,
-  equivalence of the placed netlist and the early sign-off.
+  equivalence of the placed netlist and the early sign-off;
+- the ECO revision, signed off in its own whole run, and the hand-off views of
+  both revisions (`make handoff`, `make handoff-eco`).
 
 Open:
 
 - five mutants survive the default draw; the verification plan gives for each
   the reason that no port shows it.
-- the ECO revision (raised hold margin and 80 ps signal transition) is not
-  started.
 - the assertion in the rule SRAM wrapper fires before reset from a random
   start, so the gate-level runs keep the design's assertions off.
 
@@ -95,11 +111,13 @@ early sign-off of the placed layout.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow to placement, in `build/flow` |
 | `make final` | the flow to the routed layout and GDS |
-| `make signoff` | the flow, the whole sign-off and the own checks (`SIGNOFF_FLAGS=--record` records it) |
+| `make signoff` | both revisions to GDS, each with the whole sign-off and the own checks (`SIGNOFF_FLAGS=--record` records them) |
 | `make own-checks` | scan shift, reset run, SLVT share, floorplan and clock report on the layout |
 | `make bench-sim` | every run of the top-level bench in the four-state simulator |
 | `make layout-picture` | the picture above, from the routed layout |
 | `make handoff` | GDS, netlist, SPEF, DEF, abstract LEF, a Liberty view a corner and the SDC of each mode, in `build/handoff` |
+| `make eco`, `make handoff-eco` | the ECO revision on the routed base, and its hand-off views in `build/handoff/eco` |
+| `make signoff-base`, `make signoff-eco` | the whole sign-off of one revision; `make signoff` runs both |
 | `make unit` | the unit benches of every unit |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make early` | early sign-off of the placed layout |
