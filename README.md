@@ -95,6 +95,10 @@ Open:
   the reason that no port shows it.
 - the assertion in the rule SRAM wrapper fires before reset from a random
   start, so the gate-level runs keep the design's assertions off.
+- the two revisions were signed off in separate runs at different commits
+  (4ba9826 and af28df6), with the same RTL, constraints and base flow; the
+  bench gained checks in between. One `make signoff` of both at a single commit
+  has not been run.
 
 ## Use
 
