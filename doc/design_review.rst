@@ -113,7 +113,8 @@ lists them).
      - Hold buffering on each slip FIFO write input, by the flow's hold
        repair.
      - fast-corner hold in the sign-off timing of the routed layout (run
-       route-5: hold slack 8.6 ps at FF)
+       signoff-1: hold slack +8.6 ps at FF; ECO run eco-2 with 10 ps of
+       uncertainty: +4.6 ps, hold buffers 2.01% of cell area)
    * - R13
      - trig_out seemed to miss its 578 ps once the flop's clock insertion
        was counted.
