@@ -12,3 +12,4 @@ route-5,route,53.1,0.0,8.6,0,0,11257,0.577,signoff --only timing and layout,RTL 
 signoff-1,final,53.1,0.0,8.6,0,0,11257.1,0.577,signoff (whole run),make signoff from a clean checkout of 4ba9826: SIGNOFF PASS in func and shift at SS TT FF; power 136.6 mW; IR 2.12% VDD 2.23% VSS
 eco-1,eco,51.2,0.0,4.6,0,0,11258.5,0.577,signoff (whole run of the ECO),make signoff-eco from a clean checkout of 62752ca: SIGNOFF PASS with 10 ps hold uncertainty and 80 ps signal transition; setup 1.9 ps under the base from the port budget's reference register
 eco-2,eco,56.5,0.0,4.6,0,0,11258.4,0.577,signoff (whole run of the ECO),make signoff-eco from a clean checkout of af28df6: SIGNOFF PASS; 36 instances changed; 10 moved (0.013%); hold buffers 2.01% of cell area
+signoff-2,final,53.1,0.0,8.6,0,0,11257.1,0.577,signoff (whole run),make signoff-base from a clean checkout of 4393ae5 with the final bench: SIGNOFF PASS; figures equal to signoff-1 and to runs/signoff.csv

@@ -90,3 +90,12 @@ The command printed these notes, which stand as limits of this result:
 - The command does not prove the one multicycle exception inside clk_core,
   the rule SRAM write data (its setup and hold lines in both modes). It rests
   on the assertion in the SRAM wrapper, which holds in every bench run.
+
+signoff-2
+---------
+
+``make signoff-base SIGNOFF_FLAGS=--record`` from a clean checkout of 4393ae5
+repeated the run after the bench had gained the fill-dropped and armed-bit
+checks and the ECO revision had been added. It gave SIGNOFF PASS with 28
+checks passed in 43 minutes, its recorded figures equal those of signoff-1,
+and the own checks passed beside it.

@@ -95,10 +95,11 @@ Open:
   the reason that no port shows it.
 - the assertion in the rule SRAM wrapper fires before reset from a random
   start, so the gate-level runs keep the design's assertions off.
-- the two revisions were signed off in separate runs at different commits
-  (4ba9826 and af28df6), with the same RTL, constraints and base flow; the
-  bench gained checks in between. One `make signoff` of both at a single commit
-  has not been run.
+- the two revisions were signed off in separate runs, the base at 4393ae5
+  (signoff-2, which repeats signoff-1 with the final bench and gives the same
+  figures) and the ECO at af28df6 (eco-2). Between those commits only
+  documents and records changed. One `make signoff` of both in a single run
+  has not been done.
 
 ## Use
 
