@@ -74,9 +74,5 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $apb_launch -to $core_
 set_false_path -hold -from $apb_launch -to $core_capture
 
 # rule SRAM write data
-# The rule SRAMs are on no scan chain and their contents are not observed in shift, so the write data pins keep
-# the func mode window of two cycles for setup and one back for hold.
-set rule_srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
-set rule_write_data [get_pins -of_objects $rule_srams -filter "lib_pin_name =~ wd_in*"]
-set_multicycle_path 2 -setup -to $rule_write_data
-set_multicycle_path 1 -hold -to $rule_write_data
+# No multicycle here: while the chains shift, the write strobe and the entry bus are scan flops that change on
+# every edge, so the bus is not held around a write. The write data pins are timed as single-cycle paths.

@@ -49,6 +49,23 @@ switch $view {
                     $endpoints $violating $worst $total]
             }
         }
+
+        # rule SRAM write data pins: two cycles in func mode, single-cycle paths in shift mode
+        set write_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] \
+            -filter "lib_pin_name =~ wd_in*"]
+        foreach {check delay} {setup max hold min} {
+            with_output_to_variable text {
+                report_checks -path_delay $delay -to $write_data -format end -group_path_count 1000000 \
+                    -endpoint_path_count 1
+            }
+            set slacks [lmap {match slack} [regexp -all -inline {(-?[0-9]+\.[0-9]+) \((?:MET|VIOLATED)\)} $text] {set slack}]
+            if {[llength $slacks] != [llength $write_data]} {
+                error "[llength $slacks] of [llength $write_data] rule SRAM write data pins timed for $check"
+            }
+            puts $report [format "%-16s %-6s %10d %10d %12.1f" rule_write_data $check [llength $slacks] \
+                [llength [lsearch -all -inline -regexp $slacks {^-}]] [tcl::mathfunc::min {*}$slacks]]
+        }
+
         puts $report ""
         foreach delay {max min} {
             with_output_to_variable paths {

@@ -62,19 +62,37 @@ def from_def(path, sizes):
     return usage
 
 
+def from_netlist(path, sizes):
+    usage = {}
+    with open(path) as netlist:
+        for line in netlist:
+            match = re.match(r"^\s+(\w+)\s+(\\\S+|\w+)\s*\($", line)
+            if match and match.group(1) in sizes:
+                cell = match.group(1)
+                count, area = usage.get(cell, (0, 0.0))
+                usage[cell] = (count + 1, area + sizes[cell])
+    return usage
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Count cells of jam_lane by kind and threshold voltage, from a "
-                    "synthesis cell report or a DEF.")
+                    "synthesis cell report, a netlist or a DEF.")
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--usage", help="cell usage report of synthesis")
+    source.add_argument("--netlist", help="flat gate-level netlist")
     source.add_argument("--def", dest="def_path", help="placed or routed DEF")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     parser.add_argument("--max-slvt", type=float, help="largest SLVT share of standard cells, in percent")
     args = parser.parse_args()
 
-    usage = from_usage(args.usage) if args.usage else from_def(args.def_path, lef_sizes(args.lef_dir))
+    if args.usage:
+        usage = from_usage(args.usage)
+    elif args.netlist:
+        usage = from_netlist(args.netlist, lef_sizes(args.lef_dir))
+    else:
+        usage = from_def(args.def_path, lef_sizes(args.lef_dir))
     if not usage:
         print("no cells found")
         return 1

@@ -41,6 +41,15 @@ sdc = ["constraints/jam_lane_func_eco.sdc"]
 name = "shift"
 sdc = ["constraints/jam_lane_shift_eco.sdc"]
 
+# The polarity step after synthesis lets a register store its complement where that saves an inverter, which
+# the RTL comparison can't pair. The own equivalence check (make equiv, equiv-final, equiv-eco) proves every
+# compare point of the final netlist against the RTL with those registers inverted.
+[[retimed]]
+registers = ["rule*.u_rule.*", "u_descrambler.*", "u_insert.*", "u_merge.*", "u_regs.*", "u_rs_decoder.*",
+             "u_rx_gearbox.*", "u_trigger.*", "u_unpack.*", "u_transmit.u_packer.*", "u_transmit.u_scrambler.*",
+             "u_transmit.u_slip_fifo.*", "u_transmit.u_tx_gearbox.*"]
+reason = "units with registers that store their complement (build/flow/synth/polarity.tsv lists them); proved by the own equivalence check"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
