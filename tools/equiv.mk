@@ -1,6 +1,8 @@
-# Equivalence of layout netlists with the RTL, by eqcheck, in functional mode: the scan outputs, which the
-# layout stitches, are left out of both sides. equiv takes the placed netlist (CI), equiv-final and equiv-eco
-# the final netlists of the two revisions (make signoff).
+# Equivalence of the layout netlists with the RTL, by eqcheck, in functional mode, as a chain of three proofs:
+# the RTL against gatesyn's netlist (equiv_synth, with the synthesis stages as hints), gatesyn's netlist against
+# the netlist of the polarity step, whose registers may store their complement (equiv_polarity, registers free),
+# and that netlist against a layout netlist, register by register (equiv, equiv_final, equiv-eco). The scan
+# outputs, which the layout stitches, are left out of both sides.
 # eqcheck refuses paths through a link and inputs in its working folder, so it runs in the build folder's
 # real path with its inputs one folder below. Only exit 0 passes; the summary counts the compare points that
 # its report gives as proved and as anything else.
@@ -10,32 +12,25 @@ comma := ,
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
              $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 EQUIV_BOXES := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+EQUIV_SYNTH_DIR := $(FLOW_DIR)/equiv_synth
+EQUIV_POLARITY_DIR := $(FLOW_DIR)/equiv_polarity
 EQUIV_DIR := $(FLOW_DIR)/equiv
 EQUIV_FINAL_DIR := $(FLOW_DIR)/equiv_final
 EQUIV_ECO_DIR := $(ECO_DIR)/equiv
+EQUIV_SOURCES := scripts/drop_output.py scripts/equiv_summary.py tools/equiv.mk
 
-# $(1) the working folder, $(2) the layout netlist
-define equiv_rules
-$(1)/equiv.ok: $(2) $(SYNTH_NETLIST) scripts/drop_output.py scripts/equiv_summary.py tools/equiv.mk
-	rm -rf $(1)/in $(1)/job.yaml $(1)/report.json $(1)/equiv.ok && mkdir -p $(1)/in
-	$(PYTHON) scripts/drop_output.py --top jam_lane --port scan_out $(2) $(1)/in/net.v
-	$(GATESYN) ref --top jam_lane $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) \
-	    --remove-port scan_out \
-	    --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
-	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+# $(1) the working folder, $(2) what the job claims, beyond inputs, libraries and clocks
+define equiv_job
 	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/golden.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'jam_lane'"; \
 	  echo "verilog_design2_top: 'jam_lane'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
+	  for line in $(2); do echo "$$$$line" | tr '~' ' '; done; \
 	  echo "clock: ['clk_core', 'pclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1500"; \
 	  echo "report_json: 'report.json'"; \
@@ -45,7 +40,48 @@ $(1)/equiv.ok: $(2) $(SYNTH_NETLIST) scripts/drop_output.py scripts/equiv_summar
 	    $(PYTHON) scripts/equiv_summary.py --report $(1)/report.json --status $$$$status > $(1)/summary.txt \
 	        || status=1; \
 	    cat $(1)/summary.txt; \
-	    if [ $$$$status -ne 0 ]; then echo "equivalence not proved ($(2))"; exit 1; fi
+	    if [ $$$$status -ne 0 ]; then echo "equivalence not proved ($(1))"; exit 1; fi
+endef
+
+# the RTL's black-box list, which every job reads beside its netlists
+$(EQUIV_SYNTH_DIR)/ref.v: $(RTL_FILES) tools/equiv.mk
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top jam_lane $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) \
+	    --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1
+
+define synthesis_equiv_rules
+$(EQUIV_SYNTH_DIR)/equiv.ok: $(EQUIV_SYNTH_DIR)/ref.v $(SYNTH_MAPPED) $(EQUIV_SOURCES)
+	rm -rf $(EQUIV_SYNTH_DIR)/in $(EQUIV_SYNTH_DIR)/job.yaml $(EQUIV_SYNTH_DIR)/report.json $$@
+	mkdir -p $(EQUIV_SYNTH_DIR)/in
+	cp $(EQUIV_SYNTH_DIR)/ref.v $(EQUIV_SYNTH_DIR)/in/golden.v
+	cp $(EQUIV_SYNTH_DIR)/ref.v.boxes $(EQUIV_SYNTH_DIR)/in/ref.v.boxes
+	$(PYTHON) scripts/drop_output.py --top jam_lane --port scan_out $(SYNTH_MAPPED) $(EQUIV_SYNTH_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_SYNTH_DIR)/in/stages
+	$(call equiv_job,$(EQUIV_SYNTH_DIR),mode:~replace golden_x:~free coarse_cells:~true "hints:~['in/stages']")
+	@touch $$@
+
+$(EQUIV_POLARITY_DIR)/equiv.ok: $(EQUIV_SYNTH_DIR)/ref.v $(SYNTH_MAPPED) $(SYNTH_NETLIST) $(EQUIV_SOURCES)
+	rm -rf $(EQUIV_POLARITY_DIR)/in $(EQUIV_POLARITY_DIR)/job.yaml $(EQUIV_POLARITY_DIR)/report.json $$@
+	mkdir -p $(EQUIV_POLARITY_DIR)/in
+	cp $(EQUIV_SYNTH_DIR)/ref.v.boxes $(EQUIV_POLARITY_DIR)/in/ref.v.boxes
+	$(PYTHON) scripts/drop_output.py --top jam_lane --port scan_out $(SYNTH_MAPPED) $(EQUIV_POLARITY_DIR)/in/golden.v
+	$(PYTHON) scripts/drop_output.py --top jam_lane --port scan_out $(SYNTH_NETLIST) $(EQUIV_POLARITY_DIR)/in/net.v
+	$(call equiv_job,$(EQUIV_POLARITY_DIR),mode:~replace)
+	@touch $$@
+endef
+
+$(eval $(call synthesis_equiv_rules))
+
+# $(1) the working folder, $(2) the layout netlist
+define equiv_rules
+$(1)/equiv.ok: $(2) $(EQUIV_SYNTH_DIR)/equiv.ok $(EQUIV_POLARITY_DIR)/equiv.ok $(EQUIV_SOURCES)
+	rm -rf $(1)/in $(1)/job.yaml $(1)/report.json $(1)/equiv.ok && mkdir -p $(1)/in
+	cp $(EQUIV_SYNTH_DIR)/ref.v.boxes $(1)/in/ref.v.boxes
+	$(PYTHON) scripts/drop_output.py --top jam_lane --port scan_out $(SYNTH_NETLIST) $(1)/in/golden.v
+	$(PYTHON) scripts/drop_output.py --top jam_lane --port scan_out $(2) $(1)/in/net.v
+	$(call equiv_job,$(1),registers:~paired)
+	@cat $(EQUIV_SYNTH_DIR)/summary.txt $(EQUIV_POLARITY_DIR)/summary.txt | grep -h "^compare points"
+	@echo "proved from the RTL through synthesis and the polarity step to $(2)"
 	@touch $$@
 endef
 

@@ -17,6 +17,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/jam_lane_func.sdc
 SDC_SHIFT := constraints/jam_lane_shift.sdc
 
+SYNTH_MAPPED := $(SYNTH_DIR)/mapped.v
 SYNTH_NETLIST := $(SYNTH_DIR)/jam_lane.v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/jam_lane.odb
 PLACE_DB := $(PLACE_DIR)/jam_lane.odb
@@ -48,10 +49,17 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 $(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) content-stamps
 	$(call content_stamp,$(SYNTH_INPUTS),rules=$(RULES) $(shell $(GATESYN) --version))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+$(SYNTH_MAPPED): $(SYNTH_DIR)/inputs.sha
 	OUT_DIR=$(SYNTH_DIR) RULES=$(RULES) THREADS=$(THREADS) SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" \
 	    $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	$(PYTHON) scripts/cells.py --usage $(SYNTH_DIR)/cell_usage.rpt > $(SYNTH_DIR)/cells.rpt
+	$(PYTHON) scripts/cells.py --usage $(SYNTH_DIR)/cell_usage.rpt > $(SYNTH_DIR)/cells_mapped.rpt
+
+# register polarity: a register stores its complement where that saves an inverter; polarity.tsv lists them
+$(SYNTH_NETLIST): $(SYNTH_MAPPED) scripts/register_polarity.py scripts/cells.py
+	$(PYTHON) scripts/register_polarity.py --netlist $(SYNTH_MAPPED) --out $@.new \
+	    --record $(SYNTH_DIR)/polarity.tsv --report $(SYNTH_DIR)/polarity.rpt
+	mv $@.new $@
+	$(PYTHON) scripts/cells.py --netlist $@ > $(SYNTH_DIR)/cells.rpt
 	@cat $(SYNTH_DIR)/cells.rpt
 
 FLOORPLAN_INPUTS := $(SDC_FUNC) flow/setup.tcl flow/floorplan.tcl flow/floorplan_checks.tcl flow/pdn.tcl flow/scan_swap.tcl
@@ -192,9 +200,10 @@ $(1)/jam_lane.odb: $(2)
 	@mkdir -p $(1)
 	cp $$< $$@
 
-$(1)/jam_lane_scan_chains.tsv: $(PLACE_DIR)/scan_chains.tsv
+$(1)/jam_lane_scan_chains.tsv: $(PLACE_DIR)/scan_chains.tsv $(SYNTH_NETLIST) scripts/scan_chain_polarity.py
 	@mkdir -p $(1)
-	cp $$< $$@
+	$(PYTHON) scripts/scan_chain_polarity.py --chains $(PLACE_DIR)/scan_chains.tsv \
+	    --polarity $(SYNTH_DIR)/polarity.tsv --out $$@
 
 $(1)/jam_lane.gds $(1)/jam_lane.v $(1)/jam_lane.spef $(1)/jam_lane.def: $(1)/jam_lane.%: $(3)/jam_lane.%
 	@mkdir -p $(1)
