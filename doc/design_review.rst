@@ -5,7 +5,7 @@ The plan was reviewed against the requirements alone, before any design work,
 for faults in ordinary operation, at limits, errors and mode changes, and in
 the budgets. Each finding was worked through as a concrete case. A second set
 of cases came from a later reading of the plan (S1 to S5), and a third from the
-review of the release (F1 to F6). The table keeps the
+review of release 1.0 (F1 to F7). The table keeps the
 failing case, its severity, the fix, and the test or run that covers it. Bench
 runs are those of the top-level testbench (the jam_lane verification plan
 lists them).
@@ -209,6 +209,23 @@ lists them).
      - About a fifth of the synthesized cells are inverters that restore the
        polarity of the scan flip-flops, which have only an inverted output.
      - area and power
-     - Not changed for the release. The README lists it as the main area and
-       power recovery left.
-     - the first synthesis record; the synthesis cell report
+     - Release 1.1: a polarity step after synthesis lets 3,586 registers
+       store their complement, which removes 3,764 of the 10,281 inverters.
+       The rest are held by hold loops, registers read in both polarities and
+       logic away from registers, as the first synthesis record shows.
+     - the first synthesis record, section Register polarity; the polarity
+       step's report; ``make equiv``, ``make equiv-final``, ``make
+       equiv-eco``
+   * - F7
+     - Shift mode kept the two-cycle exception on the rule SRAM write data,
+       whose only support is the wrappers' assertion. The assertion holds in
+       functional operation, but while the chains shift, the write strobe
+       and the entry bus are scan flip-flops that change on every edge.
+     - moderate
+     - Shift mode times the write data pins as single-cycle paths. Setup is
+       trivial at 10 ns, and hold is checked at the same edge, as in func
+       mode, where the hold check of the exception already stood at the
+       launch edge.
+     - sign-off slack in shift at SS, TT and FF; the hand-off timing reports
+       give the write data pins' own setup and hold slack in each mode and
+       corner

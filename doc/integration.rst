@@ -235,7 +235,9 @@ balanced within 10%, and chain 15 holds the pclk flip-flops. Every chain
 starts at ``scan_in[i]`` and ends at ``scan_out[i]``. The scan flip-flops have
 only an inverted output, so a chain of odd length inverts from input to
 output. The SRAMs are on no chain, and no chain ends on a synchronizer's first
-stage.
+stage. A register may store the complement of its RTL value (the polarity
+step after synthesis chooses this where it saves an inverter), and it then
+also takes the complement of its reset value.
 
 =======  ========  ===============  =======
 chains   clock     flip-flops each  inverts
@@ -310,7 +312,10 @@ view                      contents
 ``jam_lane.odb``          routed database
 ``jam_lane.lef``          abstract (section The abstract)
 ``jam_lane_scan_chains``  order of the flip-flops of every scan chain, from
-``.tsv``                  scan input to scan output
+``.tsv``                  scan input to scan output, with each register's
+                          name, whether the cell stores its value or its
+                          complement, and whether the register's value is the
+                          bit applied at ``scan_in`` or its inverse
 ``jam_lane_slow.lib``     timing view at SS, functional mode
 ``jam_lane_typical.lib``  timing view at TT, functional mode
 ``jam_lane_fast.lib``     timing view at FF, functional mode

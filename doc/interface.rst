@@ -38,7 +38,10 @@ test_mode      in   1      static    south  test mode
 In the functional mode ``test_mode`` and ``scan_en`` are 0. In the shift mode
 both are 1, both clocks run at 100 MHz, and each chain ``i`` shifts from
 ``scan_in[i]`` to ``scan_out[i]``. The chains invert, since the scan
-flip-flops have only an inverted output.
+flip-flops have only an inverted output, and a register may store the
+complement of its value. The scan chain order of the hand-off gives, for
+each cell, whether its register's value is the bit applied at ``scan_in`` or
+its inverse.
 
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~

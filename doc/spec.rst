@@ -442,7 +442,12 @@ shift     1          1        both 100 MHz
 ========  =========  =======  =================================
 
 Full scan has 16 chains: chains 0 to 14 hold the clk_core flip-flops, balanced
-within 10%, and chain 15 the pclk flip-flops. Clock gates are integrated clock
+within 10%, and chain 15 the pclk flip-flops. The scan flip-flops have only an
+inverted output, so every cell inverts the shifted bit. A register may store
+its complement (the polarity step after synthesis chooses it where that saves
+an inverter), and then holds the inverse of its RTL value and takes the
+complement of its reset value. The scan chain order in the hand-off gives each
+cell's polarity. Clock gates are integrated clock
 gating cells with the test enable from ``scan_en``. They gate each rule's match
 and sequence pipeline while the rule is disabled, and the insert path while no
 insert runs. Every gate enable includes its domain's reset. In test mode the
@@ -486,9 +491,12 @@ wrappers use read data only in the cycle after a read. A read and a write of one
 FIFO entry in one cycle are never issued.
 
 The rule SRAM write data is one 128-bit bus shared by all rule SRAMs. It is set
-one cycle before a write and held one cycle after it, so its paths carry a
-two-cycle setup and one-cycle hold exception. An assertion in the SRAM wrapper
-checks the bus is stable around every write. The slip FIFO's write pins change
+one cycle before a write and held one cycle after it, so in the functional mode
+its paths carry a two-cycle setup exception, with the hold check left at the
+launch edge. An assertion in the SRAM wrapper checks the bus is stable around
+every write. While the chains shift, the write strobe and the bus are scan
+flip-flops that change on every edge, so the shift mode times these pins as
+single-cycle paths. The slip FIFO's write pins change
 every cycle, so each of them is timed for hold normally.
 
 Floorplan
@@ -496,10 +504,13 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is high, sized for 52%
 starting utilization: the synthesized standard-cell area plus the macro area
-over the core area. At RTL freeze the synthesized netlist at 20 rules has
-7,562 um2 of cell footprints and the 22 macros have 29,026 um2 of LEF outlines,
-so the core is 324.81 x 216.54 um (70,334 um2, in whole rows and sites) and the
-die, with 2.16 um on each side, 329.13 x 220.86 um. The table gives
+over the core area. The floorplan derives it from the netlist that placement
+reads, which is the synthesized netlist after the register polarity step. At
+20 rules that netlist has 7,466.9 um2 of cell footprints and the 22 macros have
+29,025.9 um2 of LEF outlines, so the core is 324.432 x 216.270 um (70,165 um2,
+in whole rows and sites, 52.0%) and the die, with 2.16 um on each side,
+328.752 x 220.590 um (72,519 um2). Release 1.0, without the polarity step, had
+7,561.7 um2 of cells and a die of 329.13 x 220.86 um. The table gives
 the plan's estimates for the accepted rule counts; 20 came nearest 50,000
 cells at the first synthesis.
 
