@@ -262,15 +262,10 @@ def flip(netlist, flop, plan):
         netlist.move_loads(net, true_net)
     netlist.remove(keep)
     netlist.connect(flop, "QN", true_net)
-
-    # The flop now drives what its inverter drove. From three pins on it takes the x2 size, which kept
-    # placement's repair to sizing where x1 flops sent it into rebuffering whole nets.
-    size = min(strongest, 3)
-    if len(netlist.loads[true_net]) >= 3:
-        size = max(size, 2)
     if direct:
         netlist.add_inverter(prefix, vt, true_net, output)
-    if size > 1:
+    if strongest > 1:
+        size = min(strongest, 3)
         netlist.instances[flop][0] = master.replace("DFFHQNx1", f"DFFHQNx{size}")
 
     # data side: the flop now takes the complement
