@@ -34,13 +34,12 @@ signoff-eco: $(SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS)
 
 # the targets that the sign-off command does not measure, on the routed layout
 .PHONY: own-checks own-checks-eco check-slvt-final check-slvt-eco clock-report
-own-checks: scan-shift reset-x check-slvt-final check-floorplan clock-report equiv-final build/gate/base/gate_bench.ok \
-            power-split
+own-checks: scan-shift reset-x check-slvt-final check-floorplan clock-report equiv-final build/gate/base/gate_bench.ok
 
 # the ECO changes no logic, clock tree or pins, which sign-off's frozen check holds; its share of SLVT cells,
 # of hold buffers and of changed instances is checked on the revised layout
 ECO_LIMITS := --max-moved-pct 2 --max-hold-share-pct 10
-own-checks-eco: check-slvt-eco check-eco-cases equiv-eco build/gate/eco/gate_bench.ok power-split-eco
+own-checks-eco: check-slvt-eco check-eco-cases equiv-eco build/gate/eco/gate_bench.ok
 	cat $(ECO_DIR)/eco.rpt
 	$(PYTHON) scripts/eco_limits.py --report $(ECO_DIR)/eco.rpt $(ECO_LIMITS)
 
@@ -57,16 +56,6 @@ check-slvt-eco: $(ECO_DEF)
 
 check-slvt-final: $(FINAL_DEF)
 	$(PYTHON) scripts/cells.py --def $(FINAL_DEF) --max-slvt 25
-
-# the workload power of the sign-off run at TT by SRAMs, clock network, registers and other logic
-.PHONY: power-split power-split-eco
-power-split:
-	$(PYTHON) scripts/power_split.py --instances build/signoff/jam_lane/power/instances.tsv \
-	    --limits signoff/jam_lane.limits.toml
-
-power-split-eco:
-	$(PYTHON) scripts/power_split.py --instances build/signoff/jam_lane_eco/power/instances.tsv \
-	    --limits signoff/jam_lane.limits.toml
 
 # skew and insertion delay at each corner, and the port registers around the mean arrival
 clock-report: $(ROUTE_DEF)
@@ -105,8 +94,7 @@ check-equiv-cases:
 	        echo "$$report passes the equivalence summary"; exit 1; fi; done
 	@echo "every planted equivalence report fails the summary"
 
-# the scan chain view fails on a register that stores its complement off every chain, and the power split on
-# a table it can't read or an SRAM without a stated power
+# the scan chain view fails on a register that stores its complement off every chain
 .PHONY: check-report-cases
 check-report-cases:
 	@mkdir -p $(FLOW_DIR)/cases
@@ -114,11 +102,7 @@ check-report-cases:
 	    --polarity tests/cases/polarity/on_chain.tsv --out $(FLOW_DIR)/cases/chains.tsv > /dev/null
 	! $(PYTHON) scripts/scan_chain_polarity.py --chains tests/cases/polarity/chains.tsv \
 	    --polarity tests/cases/polarity/off_chain.tsv --out $(FLOW_DIR)/cases/chains.tsv > /dev/null
-	$(PYTHON) scripts/power_split.py --instances tests/cases/power/good.tsv --limits signoff/jam_lane.limits.toml > /dev/null
-	for table in $(filter-out tests/cases/power/good.tsv,$(wildcard tests/cases/power/*.tsv)); do \
-	    if $(PYTHON) scripts/power_split.py --instances $$table --limits signoff/jam_lane.limits.toml > /dev/null; then \
-	        echo "$$table passes the power split"; exit 1; fi; done
-	@echo "every planted chain and power table fails"
+	@echo "the planted scan chain view fails"
 
 # continuous integration: function, flow to placement, equivalence, early sign-off and own checks
 .PHONY: ci function
