@@ -56,17 +56,12 @@ cells             49,576        45,812         -3,764
 registers         13,340        13,340         0
 inverters         10,281        6,517          -3,764
 buffers           407           407            0
-cell area (um2)   7,561.7       7,474.5        -87.2
+cell area (um2)   7,561.7       7,466.9        -94.8
 ================  ============  =============  ========
-
-An inverted register that then drives three pins or more takes the x2 size of
-its flip-flop. With x1 flip-flops on those nets, placement's repair left ten
-endpoints failing after sizing and went on to rebuffer whole nets, which added
-8,208 inverters and 1,679 buffers to the layout; with x2 it closed by sizing.
 
 The aim was 8,000 fewer inverters. The step reaches 3,764, and the area falls
 by less than the inverters' 164.9 um2, because an AOI22 or AOI21 is larger
-than the AO32 or AO21 it replaces and some flip-flops grow. The 6,517 inverters that remain are held
+than the AO32 or AO21 it replaces. The 6,517 inverters that remain are held
 as follows (the step's report):
 
 ============================================  ========  ==========================================
@@ -87,3 +82,5 @@ input port                                    1         the inverted ``test_mode
 The loops and the registers read in both polarities are bounded by the cells
 allowed. The inverting forms of the wider complex gates (AOI32, AOI33, OAI33
 and the like) exist only in the kit's xp33 sizes, which the flow leaves out.
+How the step carries through the layout, and what it saves there, is in the
+run record polarity-1.
