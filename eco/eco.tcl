@@ -9,6 +9,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
     source $::env(REPAIR_SETTINGS_TCL)
 }
+if {[info exists ::env(ECO_SETTINGS_TCL)]} {
+    source $::env(ECO_SETTINGS_TCL)
+}
 read_spef $::env(BASE_SPEF)
 
 set block [ord::get_db_block]
@@ -99,9 +102,15 @@ foreach vt {R L SL} {
 # resized and new cells. The nets on a changed cell are routed again, and every other wire stays as routed.
 #
 # Sign-off times the port paths from the register nearest the mean clock arrival. A change of a thousandth of a
-# picosecond in that mean can swap it for one 2 ps later, which then reads as lost setup on the trigger inputs.
-# The rounds therefore keep 5 ps of setup above the base on this timer, by sizing and threshold swaps alone.
-set setup_aim [expr {$base_setup + 5.0}]
+# picosecond in that mean can swap it for one 2 ps later, which then reads as lost setup on the trigger inputs,
+# and on those paths this timer reads up to 10 ps more setup than sign-off. The rounds therefore keep 15 ps of
+# setup above the base on this timer, by sizing and threshold swaps alone.
+set setup_aim [expr {$base_setup + 15.0}]
+
+# Hold repair touches only the ends that miss the margin. The trigger inputs are the base's closest setup
+# paths at sign-off, and padding those that met hold cost them setup. The hold fix of one trigger input still
+# takes about 20 ps of its setup at SS, which the setup aim then wins back.
+set hold_options [expr {[info exists ::eco_hold_options] ? $::eco_hold_options : {}}]
 for {set round 1} {$round <= 4} {incr round} {
     set drivers [slow_drivers]
     set hold [worst_slack min]
@@ -154,7 +163,7 @@ for {set round 1} {$round <= 4} {incr round} {
         repair_timing -setup -setup_margin $setup_aim -sequence {size vt_swap} -skip_cell_moves
     }
     if {$hold < 0} {
-        repair_timing -hold -hold_margin 2
+        repair_timing -hold -hold_margin 2 {*}$hold_options
     }
 
     set changed {}
