@@ -230,7 +230,8 @@ ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_DEF := $(ECO_FINAL_DIR)/jam_lane.def
 ECO_NETLIST := $(ECO_FINAL_DIR)/jam_lane.v
 ECO_GDS := $(ECO_FINAL_DIR)/jam_lane.gds
-ECO_INPUTS := constraints/jam_lane_func_eco.sdc $(SDC_FUNC) flow/setup.tcl eco/eco.tcl tools/hooks/repair_settings.tcl
+ECO_INPUTS := constraints/jam_lane_func_eco.sdc $(SDC_FUNC) flow/setup.tcl eco/eco.tcl tools/hooks/repair_settings.tcl \
+              tools/hooks/eco_settings.tcl
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DB) $(FINAL_DEF) $(ECO_INPUTS) content-stamps
 	$(call content_stamp,$(FINAL_DEF) $(ECO_INPUTS),$(shell $(LAYPNR) -version))
@@ -238,6 +239,7 @@ $(ECO_DIR)/inputs.sha: $(ROUTE_DB) $(FINAL_DEF) $(ECO_INPUTS) content-stamps
 $(ECO_DB): $(ECO_DIR)/inputs.sha
 	OUT_DIR=$(ECO_DIR) BASE_DB=$(ROUTE_DB) BASE_SPEF=$(FINAL_DIR)/jam_lane.spef SDC=constraints/jam_lane_func_eco.sdc \
 	    THREADS=$(THREADS) CORNERS="slow typical fast" REPAIR_SETTINGS_TCL=tools/hooks/repair_settings.tcl \
+	    ECO_SETTINGS_TCL=tools/hooks/eco_settings.tcl \
 	    $(LAYPNR) -exit -log $(ECO_DIR)/eco.log eco/eco.tcl > /dev/null || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 
 $(ECO_DEF) $(ECO_NETLIST) &: $(ECO_DB) flow/setup.tcl flow/finish.tcl
