@@ -15,3 +15,9 @@ eco-2,eco,56.5,0.0,4.6,0,0,11258.4,0.577,signoff (whole run of the ECO),make sig
 signoff-2,final,53.1,0.0,8.6,0,0,11257.1,0.577,signoff (whole run),make signoff-base from a clean checkout of 4393ae5 with the final bench: SIGNOFF PASS; figures equal to signoff-1 and to runs/signoff.csv
 release-1,final,53.1,0.0,8.6,0,0,11257.1,0.577,signoff (whole run of both revisions),make signoff SIGNOFF_FLAGS=--release from a clean checkout of 25acf0c: base SIGNOFF PASS; own checks with equivalence of the final netlist (3124 of 3124 points proved) and gate-level bench runs pass; figures equal to signoff-2
 release-1-eco,eco,56.5,0.0,4.6,0,0,11258.4,0.577,signoff (whole run of both revisions),same run: ECO SIGNOFF PASS with 10 ps hold uncertainty and 80 ps signal transition; own checks and ECO limits pass; figures equal to eco-2
+polarity-1-a,route,44.8,0.0,4.9,,,11379.4,0.580,flow (routed; power by the sign-off power check),polarity step without the AOI22 form: 2654 inverters removed in synthesis; 7790 in the layout; 135.97 mW
+polarity-1-b,route,84.3,0.0,8.4,,,11053.5,0.576,flow (routed; power by the sign-off power check),registers that would drive three pins or more keep their polarity: 3244 removed; 14055 in the layout after rebuffering; 135.88 mW
+polarity-1-c,route,81.2,0.0,7.7,,,11306.5,0.579,flow (routed; power by the sign-off power check),x2 flop on inverted registers that drive three pins or more: 3764 removed; 6568 in the layout; 137.40 mW
+polarity-1-d,route,93.4,0.0,8.1,,,11117.2,0.576,flow (routed; power by the sign-off power check),every form (kept): 3764 removed; 14927 in the layout after rebuffering; 136.17 mW
+eco-3,eco,98.9,0.0,4.2,0,0,11117.2,0.576,signoff (--only slack on each form),ECO on the release 1.1 base: hold repair at missed ends only and a setup aim 15 ps above the base; 16 instances changed; 2 moved (0.002%); none added
+release-2,final,98.6,0.0,6.8,0,0,11117.2,0.576,signoff (whole run of both revisions),make signoff SIGNOFF_FLAGS=--release from a clean checkout of 5b3a5de: base SIGNOFF PASS; record check against the figures recorded in 5b3a5de passes; own checks pass (equivalence chain 3124/29812/29812 points proved)
