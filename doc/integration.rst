@@ -2,7 +2,7 @@ jam_lane integration notes
 ==========================
 
 jam_lane is one lane of the storage link exerciser, hardened flat in ASAP7 as
-a block of 329.130 x 220.860 um. The exerciser instantiates it 32 times, one
+a block of 328.752 x 220.590 um. The exerciser instantiates it 32 times, one
 lane for each direction of 16 links, and joins the lanes through a cross-lane
 trigger matrix at the top. These notes give what the top must provide to each
 instance and what each instance was closed against. The line format, the
@@ -55,7 +55,7 @@ one lane alone is defined (section Resets).
 The abstract
 ------------
 
-The outline is 329.130 x 220.860 um with the origin at its lower left corner,
+The outline is 328.752 x 220.590 um with the origin at its lower left corner,
 and the core sits 2.16 um inside it on each side. Signal pins lie on the
 outline on M4 (west and east edges) and M5 (north and south edges), where the
 floorplan puts them for the data flow (the specification, section
@@ -65,7 +65,7 @@ along an edge is the pin placer's, not the bit order.
 =====  =====  ====  =========================================================
 side   layer  pins  ports
 =====  =====  ====  =========================================================
-west   M4     22    ``clk_core`` (110.46 um from the south edge, level with
+west   M4     22    ``clk_core`` (110.32 um from the south edge, level with
                     the band), ``rst_core_n``, ``rx_data``
 east   M4     20    ``tx_data``
 north  M5     16    ``trig_in``, ``trig_out``, at the north ends of the north
@@ -75,7 +75,7 @@ south  M5     125   ``pclk``, ``preset_n``, APB, ``scan_*``, ``test_mode``, in
 =====  =====  ====  =========================================================
 
 The supply pins are the M8 straps of the power grid: ten horizontal straps of
-VDD and ten of VSS, each 1.6 um wide and 324.81 um long across the core, at a
+VDD and ten of VSS, each 1.6 um wide and 324.43 um long across the core, at a
 pitch of 21.6 um. Below them the grid has M7 vertical straps (10.8 um pitch),
 M6 and M5 stripes, and the M1 and M2 rails, and the SRAMs' M4 supply pins are
 joined by M5 stripes. The top connects its supply from M9 onto each M8
@@ -98,7 +98,7 @@ The clock
 The tree is built for zero skew from the ``clk_core`` pin to all
 registers, and its insertion delay is about a third of the period. The
 figures come from the own clock report (``make clock-report``) on the routed
-layout of the release run release-1, and the ECO revision keeps the tree. Insertion and
+layout of the release run release-2, and the ECO revision keeps the tree. Insertion and
 skew are taken over the 13,241 clk_core registers. The mean arrival is the
 one at which the port budgets count. The port register farthest from it
 stands at the offset given, which sign-off holds to 30 ps.
@@ -107,17 +107,17 @@ stands at the offset given, which sign-off holds to 30 ps.
 corner  insertion (ps)  skew (ps)  mean arrival  worst port   pclk mean
                                    (ps)          register     arrival (ps)
 ======  ==============  =========  ============  ===========  ============
-SS      295.9 to 320.0  24.0       307.8         -8.4 ps      107.7
-TT      227.7 to 250.5  22.7       239.2         +10.2 ps     84.2
-FF      190.0 to 215.0  25.0       202.5         +11.4 ps     71.8
+SS      272.3 to 309.3  37.0       288.2         +14.5 ps     98.6
+TT      213.5 to 240.4  26.9       224.3         +10.7 ps     78.3
+FF      179.7 to 202.9  23.2       190.4         +9.0 ps      67.9
 ======  ==============  =========  ============  ===========  ============
 
 The port budgets count from the mean arrival, not from the ``clk_core``
 pin. The top must therefore balance each lane's ``clk_core`` pin as a sink
-whose insertion delay is the mean arrival of the corner (307.8 ps at SS
+whose insertion delay is the mean arrival of the corner (288.2 ps at SS
 on the 888.888 ps period), so that the lane's registers are clocked together
 with the SerDes and with the other lanes. A SerDes clocked when the clock
-reaches the lane's pin would change its data about 308 ps before the lane's
+reaches the lane's pin would change its data about 288 ps before the lane's
 registers sample it, while the lane assumes a minimum input delay of 0.
 
 For the trigger matrix the two budgets of 578 ps meet in one cycle. At SS a
@@ -171,18 +171,18 @@ every cell and net.
 IR drop
 -------
 
-The lane's static drop in release-1 is 2.12% of VDD and 2.23% of VSS,
-against 3% per rail, at the typical corner on the workload (136.6 mW, of
-which 107.9 mW in the SRAMs, or about 195 mA at 0.7 V and 4.37 W for 32
+The lane's static drop in release-2 is 2.10% of VDD and 2.16% of VSS,
+against 3% per rail, at the typical corner on the workload (136.2 mW, of
+which 107.9 mW in the SRAMs, or about 195 mA at 0.7 V and 4.36 W for 32
 lanes). Sign-off fed each net as an ideal supply over its ten M8 pin shapes,
 since the sign-off configuration names no other sources. The ECO revision
-leaves power and drop unchanged (release-1).
+leaves power and drop unchanged (release-2).
 
 The top's drop up to the M8 pins adds to the lane's. The top must connect
 every M8 strap of both nets, with V8 cuts wherever its M9 straps cross them,
 so that the straps stay close to the ideal supply that sign-off assumed.
-Where the chip holds 3% per rail in all, the top may drop at most 0.88% on
-VDD and 0.77% on VSS up to the lane's pins (6.2 mV and 5.4 mV at 0.7 V). The
+Where the chip holds 3% per rail in all, the top may drop at most 0.90% on
+VDD and 0.84% on VSS up to the lane's pins (6.3 mV and 5.9 mV at 0.7 V). The
 figures rest on estimates (section What rests on estimates), and glitch power
 is left out because the activity comes from a run without cell delays.
 
@@ -246,7 +246,7 @@ chains   clock     flip-flops each  inverts
 15       pclk      95               yes
 =======  ========  ===============  =======
 
-The lengths are those of release-1 (882 to 883 clk_core flip-flops a chain,
+The lengths are those of release-2 (882 to 883 clk_core flip-flops a chain,
 95 pclk). In its stitching report, chains 3, 7, 11 and 14
 hold 882 and the other clk_core chains 883. The order of every chain is in
 the hand-off view ``jam_lane_scan_chains.tsv``, which the ECO keeps. Chain 15
@@ -259,40 +259,44 @@ mean arrival. Both resets must be held released (high) for the whole shift,
 because in test mode the reset synchronizers pass the reset ports straight to
 the reset trees and a moving reset would clear the chains. The clock gates
 take their test enable from ``scan_en``, so gated flip-flops shift too. The
-shift mode was signed off in release-1 (setup +488.4 ps at SS, hold +8.6 ps
-at FF, and in the ECO revision hold +4.6 ps at FF with 10 ps uncertainty), and the own scan shift
-simulation passed through all 16 chains on the placed and routed netlists in
-release-1. Capture has no timing mode of its own.
+shift mode was signed off in release-2 (setup +484.7 ps at SS, hold +6.8 ps
+at FF, and in the ECO revision hold +4.2 ps at FF with 10 ps uncertainty),
+with the rule SRAM write data timed as single-cycle paths (hold +20.6 ps at
+FF), and the own scan shift simulation passed through all 16 chains on the
+placed and routed netlists in release-2. Capture has no timing mode of its
+own.
 
 Revisions
 ---------
 
-Two revisions are delivered, both signed off in the release run release-1
-with the same figures as in their first runs (signoff-1 and eco-2). The ECO revision is the
+Two revisions are delivered, both signed off in the release run release-2.
+The ECO revision is the
 production stepping: a script on the base routed layout that raises the hold
 uncertainty to 10 ps at every corner and holds signal nets to 80 ps of
 transition, with clock nets at 100 ps. It keeps ports, logic, clock tree,
 pins, pin order and outline, which sign-off's frozen check confirmed in
-release-1. The abstract is the same for both, while the netlist, parasitics,
+release-2. The abstract is the same for both, while the netlist, parasitics,
 timing views and GDS differ. Production takes the ECO revision, and
 engineering samples may take the base.
 
 ==================================  ==================  ==================
-figure                              base (release-1)    ECO (release-1)
+figure                              base (release-2)    ECO (release-2)
 ==================================  ==================  ==================
 hold uncertainty                    6 ps                10 ps
 signal transition limit             100 ps              80 ps
-setup slack, func SS                +53.1 ps            +56.5 ps
-hold slack, func SS, TT, FF         +21.6, +13.5,       +17.6, +9.5,
-                                    +8.6 ps             +4.6 ps
-instances changed                                       36 (16 resized or
-                                                        swapped, 10 added)
-instances moved                                         10 (0.013%)
-hold buffer share of cell area                          2.01%, none added
+setup slack, func SS                +98.6 ps            +98.9 ps
+hold slack, func SS, TT, FF         +19.6, +12.9,       +16.9, +8.9,
+                                    +6.8 ps             +4.2 ps
+instances changed                                       16 (15 resized or
+                                                        swapped, none added)
+instances moved                                         2 (0.002%)
+hold buffer share of cell area                          2.23%, none added
 ==================================  ==================  ==================
 
 Both revisions were signed off in one ``make signoff`` from a clean checkout
-of 25acf0c (release-1), which also built the hand-off views of each.
+of 5b3a5de (release-2), which also built the hand-off views of each.
+Release 1.0 (commit 25acf0c, release-1) had a die of 329.130 x 220.860 um and
+is rebuilt from that commit.
 
 Hand-off views
 --------------
