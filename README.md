@@ -4,7 +4,8 @@ jam_lane is one lane of a SAS-4 24G packet-mode traffic jammer. It sits in one
 direction of a storage link, receives 20-bit SerDes words at 1.125 GHz, decodes
 the RS(30,26) line code, matches every dword against 20 rule units, edits the
 traffic (replace, delete, insert, CRC recomputation) and sends it on at the same
-rate. It is built flat in ASAP7 with about 50,000 cells and 22 SRAM macros.
+rate. It is built flat in ASAP7 with about 46,000 synthesized cells and 22 SRAM
+macros.
 
 ![floorplan as built](doc/jam_lane_floorplan.png)
 
@@ -18,125 +19,164 @@ receive on the west edge, transmit on the east, trigger ports on the north
 edge and APB, resets and scan at the south-east. The routed layout is in
 `doc/jam_lane_layout.png` (`make layout-picture`).
 
+## Releases
+
+| release | commit | run | base | ECO revision | synthesized cells | die area | workload power (TT) |
+|---|---|---|---|---|---|---|---|
+| 1.0 | 25acf0c | release-1 | SIGNOFF PASS | SIGNOFF PASS | 49,576 | 72,691.7 um2 | 136.6 mW |
+| 1.1 | 5b3a5de | release-2 | SIGNOFF PASS | SIGNOFF PASS | 45,812 | 72,519.4 um2 | 136.2 mW |
+
+A release is rebuilt by checking out its commit into a clean tree and running
+`make signoff`. Release 1.1 adds the register polarity step after synthesis,
+which lets a register store its complement where that saves an inverter, and
+times the rule SRAM write data as single-cycle paths in shift mode.
+
 ## Targets and results
 
-Release 1.0 is signed off. The release run release-1 (`make signoff
-SIGNOFF_FLAGS=--release`, from a clean checkout of commit 25acf0c, record
-`runs/release-1.rst`) rebuilt both revisions and gave **SIGNOFF PASS** for
-each, in both modes, func and shift, at SS, TT and FF, with the release bars
-and the project's own checks passing beside each. Its figures equal those of
-the earlier runs signoff-1, signoff-2 and eco-2. Each figure names the run that
-made it; `runs/runs.csv` lists the runs, `runs/signoff.csv` holds the recorded
-sign-off figures and `runs/` keeps the records.
+Release 1.1 is signed off. The release run release-2 (`make signoff
+SIGNOFF_FLAGS=--release`, from a clean checkout of commit 5b3a5de,
+record `runs/release-2.rst`) rebuilt both revisions and gave **SIGNOFF PASS**
+for each, in both modes, func and shift, at SS, TT and FF, with the release
+bars and the project's own checks passing beside each. Each figure names the
+run that made it; `runs/runs.csv` lists the runs, `runs/signoff.csv` holds the
+recorded sign-off figures and `runs/` keeps the records.
 
     SIGNOFF PASS jam_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS jam_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-| target (specification) | limit | measured | run (release-1 at 25acf0c) |
+| target (specification) | limit | measured | run (release-2 at 5b3a5de) |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C, 5% OCV | 888.888 ps | setup slack +53.1 ps | release-1, slack |
-| hold, 6 ps uncertainty | slack >= 0 | +21.6 ps SS, +8.6 ps FF | release-1, slack |
-| shift mode at 10 ns | slack >= 0 | setup +488.4 ps, hold +8.6 ps | release-1, slack |
-| receive and transmit ports | 356 ps | met | release-1, slack and clocks |
-| trigger ports | 578 ps | met | release-1, slack and clocks |
-| APB ports | 2.0 ns | met | release-1, slack |
-| max transition | 100 ps | met | release-1, electrical |
-| clock skew and insertion (SS) | | 24.0 ps over 13,241 registers, 296 to 320 ps | release-1, own clock report |
-| SLVT share | at most 25% | 8.3% | release-1, own threshold check |
-| power on the workload (TT) | | 136.6 mW, 107.9 mW of it SRAMs (estimate) | release-1, power |
-| static IR drop per rail | 3% | 2.12% VDD, 2.23% VSS (estimate) | release-1, ir |
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 888.888 ps | setup slack +98.6 ps | release-2, slack |
+| hold, 6 ps uncertainty | slack >= 0 | +19.6 ps SS, +6.8 ps FF | release-2, slack |
+| shift mode at 10 ns | slack >= 0 | setup +484.7 ps, hold +6.8 ps | release-2, slack |
+| rule SRAM write data in shift, single-cycle | slack >= 0 | hold +20.6 ps at FF | release-2, hand-off timing report |
+| receive and transmit ports | 356 ps | met | release-2, slack and clocks |
+| trigger ports | 578 ps | met | release-2, slack and clocks |
+| APB ports | 2.0 ns | met | release-2, slack |
+| max transition | 100 ps | met | release-2, electrical |
+| clock skew and insertion (SS) | | 37.0 ps over 13,241 registers, 272 to 309 ps | release-2, own clock report |
+| SLVT share | at most 25% | 11.6% | release-2, own threshold check |
+| power on the workload (TT) | | 136.2 mW: SRAMs 107.9, registers 16.8, clock network 8.6, other logic 2.9 (estimate) | release-2, power |
+| static IR drop per rail | 3% | 2.10% VDD, 2.16% VSS (estimate) | release-2, ir |
 | latency | at most 56 cycles | 50 | bench `workload` |
 | throughput | 20 bits a cycle | 20.00 | bench `workload` |
-| cells | about 50,000 | 49,151 logic cells (49,576 with ties and gates) | release-1, size |
-| starting utilization, aspect | 52%, 1.5:1 | 52.0%, 324.81 x 216.54 um core | release-1, floorplan check |
-| die area (outline at RTL freeze) | at most 72,700 um2 | 72,691.7 um2 (329.13 x 220.86 um) | release-1, goals |
-| placed WNS at SS | within 5% (-44 ps) | +65.0 ps | place-1 |
-| signal layers | M1 to M7 | met | release-1, routing |
-| router violations | none | 0 | release-1, routing |
-| DRC, LVS | clean | pass (DRC on 152 of 759 windows, as the command samples) | release-1, drc and lvs |
-| equivalence, RTL comparison | proved | pass; the RTL comparison rests on random cycles for 1 of its 43,082 points, which the row below proves | release-1, equiv and rtl |
-| equivalence, RTL to final netlist | every compare point proved | 3,124 of 3,124 (62 outputs, 2,999 macro pins, 63 register inputs) | release-1, own equivalence check |
-| gate-level simulation | every run | 18 of 18 on both netlists | release-1, gatesim |
-| gate-level bench with the SRAM write check | every run | 9 of 9, 2,297 writes checked | release-1, own gate bench |
-| crossings, structure | | pass | release-1 |
-| coverage | 90% of lines and branches | 99.8%, 99.6% | release-1, coverage |
-| mutants | 85% and 70% caught | 27 of 30, 18 of 20 | release-1, mutants |
-| scan chains | 16, balanced within 10% | 882 to 883 core flops a chain, 95 pclk | release-1, own scan shift |
+| cells | about 50,000 | 45,387 logic cells (45,812 with buffers and ties); see below | release-2, size |
+| starting utilization, aspect | 52%, 1.5:1 | 52.0%, 324.432 x 216.270 um core | release-2, floorplan check |
+| die area (at most the outline at RTL freeze) | at most 72,700 um2 | 72,519.4 um2 (328.752 x 220.590 um) | release-2, goals |
+| signal layers | M1 to M7 | met | release-2, routing |
+| router violations | none | 0 | release-2, routing |
+| DRC, LVS | clean | pass (DRC on the windows that the command samples) | release-2, drc and lvs |
+| equivalence, synthesized to final netlist | proved | every point proved | release-2, equiv |
+| equivalence, RTL comparison | proved where it can pair registers | 3,294 of its 6,040 points rest on 20,000 random cycles, behind the inverted registers; the row below proves them | release-2, rtl |
+| equivalence, RTL to final netlist | every compare point proved | RTL to synthesis 3,124 of 3,124; synthesis to polarity step 29,812 of 29,812; polarity step to final 29,812 of 29,812 | release-2, own equivalence check |
+| gate-level simulation | every run | 18 of 18 on both netlists | release-2, gatesim |
+| gate-level bench with the SRAM write check | every run | 9 of 9 | release-2, own gate bench |
+| crossings, structure | | pass | release-2 |
+| coverage | 90% of lines and branches | 99.8%, 99.6% | release-2, coverage |
+| mutants | 85% and 70% caught | 27 of 30, 18 of 20 | release-2, mutants |
+| scan chains | 16, balanced within 10% | 882 to 883 core flops a chain, 95 pclk | release-2, own scan shift |
 
-The ECO revision (production stepping, `make eco`, record `runs/eco-1.rst`) is a
-script on the routed base layout. In the release run release-1 it gave
-**SIGNOFF PASS** against its own configuration, which freezes ports, logic, clock
-tree and pins against the base, with the same figures as its first whole run
-eco-2 (clean checkout of af28df6).
+The specification planned about 50,000 cells, and RULES is at 20, the largest
+count it accepts. The planned figure counted the inverters that restored the
+polarity of the scan flip-flops. The polarity step removes 3,764 of them, so
+the lane now has 45,387 logic cells. Nothing was added or cut to reach a count.
 
-| ECO target (specification) | limit | measured | run (release-1 at 25acf0c) |
+The ECO revision (production stepping, `make eco`, records `runs/eco-1.rst` and
+`runs/eco-3.rst`) is a script on the routed base layout. In the release run release-2 it gave
+**SIGNOFF PASS** against its own configuration, which freezes ports, logic,
+clock tree and pins against the base.
+
+| ECO target (specification) | limit | measured | run (release-2 at 5b3a5de) |
 |---|---|---|---|
-| hold, 10 ps uncertainty at every corner | slack >= 0 | +17.6 ps SS, +4.6 ps FF | release-1 (ECO), slack |
-| signal-net transition | 80 ps (clock nets 100 ps) | met | release-1 (ECO), electrical |
-| setup at SS | no loss against the base (+53.1 ps) | +56.5 ps | release-1 (ECO), slack |
-| instances moved | at most 2% | 10 (0.013%) | release-1 (ECO), ECO report and frozen |
-| instances changed | reported | 36 (16 resized or swapped, 10 buffers added, 10 moved) | release-1 (ECO), ECO report |
-| hold buffer area | under 10% of cell area | 2.01% of 11,565 um2 with the taps, 2.07% of sign-off's 11,258 um2 (none added by the ECO) | release-1 (ECO), ECO report |
-| function, clock tree, macros, pins | frozen | unchanged | release-1 (ECO), frozen, equiv and rtl |
-| equivalence, unchanged RTL to ECO netlist | every compare point proved | 3,124 of 3,124 | release-1 (ECO), own equivalence check |
+| hold, 10 ps uncertainty at every corner | slack >= 0 | +16.9 ps SS, +4.2 ps FF | release-2 (ECO), slack |
+| signal-net transition | 80 ps (clock nets 100 ps) | met | release-2 (ECO), electrical |
+| setup at SS | no loss against the base (+98.6 ps) | +98.9 ps | release-2 (ECO), slack |
+| instances moved | at most 2% | 2 (0.002%) | release-2 (ECO), ECO report and frozen |
+| instances changed | reported | 16 (15 resized or swapped, 2 moved, none added) | release-2 (ECO), ECO report |
+| hold buffer area | under 10% of cell area | 2.23% of 11,416 um2 with the taps (none added by the ECO) | release-2 (ECO), ECO report |
+| function, clock tree, macros, pins | frozen | unchanged | release-2 (ECO), frozen, equiv and rtl |
+| equivalence, unchanged RTL to ECO netlist | every compare point proved | 29,812 of 29,812 from the polarity step, after the two proofs above | release-2 (ECO), own equivalence check |
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and the
 stated SRAM powers, so they are estimates. jam_lane is one flat level, so there
 is no flat timing across a hierarchy to run.
 
+### Register polarity, before and after
+
+| figure | release 1.0 (release-1) | release 1.1 (release-2) |
+|---|---|---|
+| synthesized cells | 49,576 | 45,812 |
+| inverters in synthesis | 10,281 | 6,517 |
+| synthesized cell area | 7,561.7 um2 | 7,466.9 um2 |
+| routed cell area | 11,257.1 um2 | 11,117.2 um2 |
+| die area | 72,691.7 um2 | 72,519.4 um2 |
+| workload power (TT) | 136.59 mW | 136.17 mW |
+| of it SRAMs, registers, clock network, other logic | 107.87, 16.58, 9.08, 3.06 mW | 107.88, 16.77, 8.58, 2.94 mW |
+
+The aim was 8,000 fewer inverters; the step reaches 3,764. Most of those
+left sit in hold loops of registers also read in their inverted form, in
+registers read in both polarities, or away from registers, and the inverting
+forms of the wider complex gates are allowed only in sizes the flow leaves out
+(first synthesis record, section Register polarity). All inverters of release
+1.0 together drew 0.30 mW of the workload power, so the power moves by the
+layout's repair and clock tree more than by the inverters (`runs/polarity-1.rst`).
+
 ## Status
 
-Release 1.0: both revisions signed off in the one release run release-1 from
-commit 25acf0c, with the hand-off views of each (routed database, GDS,
+Release 1.1: both revisions signed off in the one release run release-2 from
+commit 5b3a5de, with the hand-off views of each (routed database, GDS,
 netlist, parasitics, abstract, timing views and reports by mode and corner,
-constraints, scan chain order, and the ECO report), the integration notes
-(`doc/integration.rst`) and the release review findings F1 to F6
-(`doc/design_review.rst`). The figures in this README come from release-1
-unless a row names another run, and later commits change only documents and
-records.
+constraints, the scan chain order with each cell's polarity, and the ECO
+report), the integration notes (`doc/integration.rst`) and the release review
+findings F1 to F7 (`doc/design_review.rst`). The figures in this README come
+from release-2 unless a row names another run, and later commits change only
+documents and records.
 
-The RTL is frozen at commit 3315df3 (`runs/rtl_freeze.rst`, with the outline
-figures). The only RTL change since is the start of the SRAM wrappers'
-write-data assertions at the end of the first reset (finding F3), which leaves
-the synthesized netlist unchanged byte for byte.
+The RTL is frozen at commit 3315df3 (`runs/rtl_freeze.rst`). The only RTL
+change since is the start of the SRAM wrappers' write-data assertions at the
+end of the first reset, which leaves the synthesized netlist unchanged byte for
+byte.
 
 Closed:
 
 - specification, interface description and design review table, with the
-  release findings F1 to F6;
+  release findings F1 to F7;
 - the whole RTL at 20 rules, its reference model and the top-level testbench,
   whose nine runs pass in Verilator, in the four-state simulator, from three
   random starts with the design's assertions on (`make bench-random`), and on
   the final netlists of both revisions with the SRAM write-data check bound to
   the macros (`make gate-bench`);
-- synthesis, floorplan, scan stitching, clock tree, routing and GDS;
-- the release run release-1: both revisions in one `make signoff` from a clean
-  checkout, SIGNOFF PASS for each with the release bars, the record check
-  against `runs/signoff.csv` passing, and the scan shift, four-state reset run,
-  equivalence, gate-level bench and other own checks passing beside each;
+- synthesis, the register polarity step, floorplan, scan stitching, clock
+  tree, routing and GDS;
+- the release run release-2: both revisions in one `make signoff` from a clean
+  checkout, SIGNOFF PASS for each with the release bars, and the scan shift,
+  four-state reset run, equivalence, gate-level bench and other own checks
+  passing beside each;
 - equivalence from the RTL to the final netlist of each revision, every
-  compare point proved, in `make signoff`;
+  compare point proved, in `make signoff`, as a chain of three proofs;
+- shift mode times the rule SRAM write data as single-cycle paths (F7);
 - the hand-off views of both revisions (`make handoff`, `make handoff-eco`),
-  with routed databases, timing reports by mode and corner, the scan chain
-  order and the ECO report, and the integration notes;
+  and the integration notes;
 - CI: bench, coverage, mutants, the flow through placement with its own checks,
-  equivalence of the placed netlist, the planted equivalence reports and gate
-  cases, and the early sign-off.
+  equivalence of the placed netlist, the planted equivalence reports, gate
+  cases and scan chain view, and the early sign-off.
 
 Open:
 
-- about a fifth of the cells are inverters that restore the polarity of the
-  scan flip-flops, which have only an inverted output: 10,281 of 49,576
-  synthesized cells and 460.9 um2 of 7,561.6 um2 (synthesis in release-1,
-  `build/flow/synth/cells.rpt`). Taking the inverted output into the next
-  stage's logic is the main area and power recovery left.
-- the clock insertion delay is about 310 ps at SS on the 888.888 ps period
-  (296 to 320 ps over the registers, release-1 clock report); the integration
+- the polarity step removes 3,764 inverters, short of the 8,000 aimed at; the
+  6,517 left are held by hold loops and registers read in both polarities
+  (4,122), logic away from registers (2,244), and registers whose data input
+  would take the inverter (135), and the power it saves is within the layout's
+  own variation (first synthesis record, `runs/polarity-1.rst`).
+- the sign-off command's RTL comparison rests on random cycles for 3,294 of
+  its 6,040 points, the cones of the units listed under `[[retimed]]`; the own
+  equivalence chain proves every point.
+- the clock insertion delay is about 290 ps at SS on the 888.888 ps period
+  (272 to 309 ps over the registers, release-2 clock report); the integration
   notes say what the top must balance, and reducing it is later work.
 - the hand-off constraints keep each port budget on the reference clock pin
-  that the mean arrival picks, an inner pin (at SS a rule SRAM's clock pin),
-  so they serve timing of the flat netlist, not a top that reads the timing
-  views.
+  that the mean arrival picks, an inner pin, so they serve timing of the flat
+  netlist, not a top that reads the timing views.
 - five mutants survive the default draw; the verification plan gives for each
   the reason that no port shows it.
 - scan capture (test_mode high, scan_en low) has no timing mode of its own;
@@ -158,7 +198,7 @@ early sign-off of the placed layout.
 
 | target | does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow to placement, in `build/flow` |
+| `make synth`, `make floorplan`, `make place` | the flow to placement, in `build/flow`; `make synth` ends with the register polarity step |
 | `make final` | the flow to the routed layout and GDS |
 | `make signoff` | both revisions to GDS, each with the whole sign-off and the own checks (`SIGNOFF_FLAGS=--record` records them) |
 | `make own-checks` | scan shift, reset run, SLVT share, floorplan, clock report, equivalence and gate-level bench runs on the layout |
