@@ -106,3 +106,7 @@ foreach corner $corners {
 }
 close $clock_file
 puts [exec grep -E "insertion_ps|mean_arrival|clock_pins_over" $out/clocks.rpt]
+
+# the clk_core tree stage by stage
+source [file dirname [info script]]/clock_tree_report.tcl
+clock_tree_report $out/clock_tree.rpt

@@ -16,8 +16,9 @@ if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins off the tree
-# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the flops that drive
-# and capture them. Their clock pins leave the net here and hang on the register tree once it is built.
+# The clock pins leave the net here and hang beside the nearest leaf once the tree is built, so that each SRAM
+# is clocked with the registers around it. The tree builder would give them a macro tree of their own, clocked
+# well ahead of the flops that drive and capture them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_clocks {}
@@ -33,48 +34,31 @@ foreach inst [$block getInsts] {
     }
 }
 
-# clock gates beside their SRAM
-# A gated SRAM (the template SRAM) may stand far from the other registers of its gate. The gate moves beside
-# the SRAM's clock pin and is held there through the tree, which would else take it back to its registers. The
-# tree then balances those registers through the longer way, and the SRAM hangs on a short branch of its own.
-set moved_gates {}
-dict for {macro clock} $macro_clocks {
-    set pin_box [[lindex [dict get $clock pins] 0] getBBox]
-    foreach driver [[dict get $clock root] getITerms] {
-        set gate [$driver getInst]
-        if {[$driver getIoType] eq "OUTPUT" && [string match ICG* [[$gate getMaster] getName]]} {
-            if {[$macro getOrient] eq "MY"} {
-                set x [expr {[$pin_box xMax] + 3 * $dbu}]
-            } else {
-                set x [expr {[$pin_box xMin] - 3 * $dbu - [[$gate getMaster] getWidth]}]
-            }
-            $gate setLocation [expr {int($x)}] [$pin_box yCenter]
-            lappend moved_gates $gate
-            puts "[$gate getName] moves beside [$macro getName]"
-        }
-    }
-}
-detailed_placement
-foreach gate $moved_gates {
-    $gate setPlacementStatus FIRM
-}
-
 # clock trees
-# Every register on a port path must stand within 30 ps of its clock's mean arrival. With -max_skew 0 the tree
-# is balanced without skew on purpose, and later timing repair keeps it as built. SLVT buffers cut the
-# insertion delay by a tenth against LVT. Port paths pay the 5% derate on all of it, and with LVT the trigger
-# inputs needed four hold buffers, which left 12 ps of setup slack.
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -max_skew 0 -no_inverters
+# clk_core gets the tree of clock_tree.tcl, built from the placement, and pclk a tree from the tree builder.
+source [file dirname [info script]]/clock_tree.tcl
+lassign [build_clock_tree clk_core] upper_nets region_nets
+detailed_placement
+clock_tree_synthesis -clk_nets [get_nets -of_objects [get_ports pclk]] -buf_list {BUFx12_ASAP7_75t_SL} \
+    -root_buf BUFx12_ASAP7_75t_SL -max_skew 0 -no_inverters
 
-foreach gate $moved_gates {
-    $gate setPlacementStatus PLACED
+# upper nets on M6 and M7 at twice the spacing
+# Wider wires are refused on these layers (DRT-9973), since the cuts under them would have to widen too.
+create_ndr -name clock_upper -spacing {M6:M7 *2}
+foreach net $upper_nets {
+    assign_ndr -ndr clock_upper -net [$net getName]
+    set_net_routing -layers M6-M7 [get_nets [$net getName]]
+}
+foreach net $region_nets {
+    set_net_routing -layers M5-M6 [get_nets [$net getName]]
 }
 
 # SRAM clock branches
 # An SRAM clock pin loads as much as fifty flops, so each SRAM gets a buffer of its own, a sibling of the
 # nearest leaf buffer of its register tree (through buffers only below its own clock net), placed at its clock
-# pin. Where no leaf stands within 30 um (the template SRAM), the buffer hangs on the tree's root beside the
-# gate instead.
+# pin. The template SRAM's nearest leaf lies 100 um away among the skid buffer's registers, so its buffer
+# stands halfway between the insert unit's clock gate and the SRAM, and neither half of the way is longer than
+# about 60 um.
 dict for {macro clock} $macro_clocks {
     set root [dict get $clock root]
     set pins [dict get $clock pins]
@@ -108,23 +92,22 @@ dict for {macro clock} $macro_clocks {
         error "no leaf below [$root getName] for [$macro getName]"
     }
     lassign $nearest distance leaf
-    if {$distance <= 30 * $dbu} {
-        set parent [[$leaf findITerm A] getNet]
-        set cell [[$leaf getMaster] getName]
-        if {[$macro getOrient] eq "MY"} {
-            set x [expr {[$pin_box xMax] + 2 * $dbu}]
-        } else {
-            set x [expr {[$pin_box xMin] - 4 * $dbu}]
-        }
-        set y [$pin_box yCenter]
+    set parent [[$leaf findITerm A] getNet]
+    set cell BUFx12_ASAP7_75t_SL
+    if {[$macro getOrient] eq "MY"} {
+        set x [expr {[$pin_box xMax] + 2 * $dbu}]
     } else {
-        set parent $root
-        set cell BUFx12_ASAP7_75t_SL
-        foreach driver [$root getITerms] {
+        set x [expr {[$pin_box xMin] - 4 * $dbu}]
+    }
+    set y [$pin_box yCenter]
+    if {$distance > 30 * $dbu} {
+        foreach driver [$parent getITerms] {
             if {[$driver getIoType] eq "OUTPUT"} {
-                lassign [[$driver getInst] getLocation] x y
+                lassign [[$driver getInst] getLocation] driver_x driver_y
             }
         }
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
     }
     # the register file's second clock pin joins the new branch
     set first [lindex $pins 0]
@@ -142,6 +125,23 @@ dict for {macro clock} $macro_clocks {
     }
     puts [format "%s on a %s at %.1f %.1f um fed from %s, nearest leaf %s %.1f um away" [$macro getName] $cell \
         {*}$location [$parent getName] [$leaf getName] [expr {double($distance) / $dbu}]]
+}
+
+detailed_placement
+
+# tree cells and nets as built
+# They are held in the database, so that the repairs of later stages neither resize the cells nor buffer the
+# nets.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match clk_core_* $name] || [string match *_leaf_* $name] || [string match clkbuf_macro* $name] \
+            || [string match ICG* $master]} {
+        $inst setDoNotTouch 1
+        set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+        [[$inst findITerm $output] getNet] setDoNotTouch 1
+    }
 }
 
 # constraints again

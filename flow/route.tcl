@@ -21,6 +21,16 @@ read_sdc $::env(SDC)
 # estimate put them.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# upper clock nets
+# The root, trunk, centre and branch nets keep to M6 and M7 under their double-spacing rule, and the region nets
+# to M5 and M6, as the tree was planned.
+foreach net [get_nets {clk_core_root_net clk_core_trunk_*_net clk_core_centre_*_net clk_core_branch_*_net}] {
+    set_net_routing -layers M6-M7 $net
+}
+foreach net [get_nets -regexp {clk_core_region_[0-9]+_net}] {
+    set_net_routing -layers M5-M6 $net
+}
+
 # global route
 global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 100 -verbose
 
@@ -67,6 +77,10 @@ write_db $out/jam_lane.odb
 write_def $out/jam_lane.def
 
 # timing on extracted wires
+# The constraints are read again once the wires are extracted, so that each port budget's reference register
+# is the one that sign-off picks from the same mean arrival, and extracted again for the port loads.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 timing_report $out/route.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $out/route_setup_paths.rpt
