@@ -2,9 +2,15 @@ source [file dirname [info script]]/../flow/setup.tcl
 set out $::env(OUT_DIR)
 
 read_db $::env(BASE_DB)
+source $platform/setRC.tcl
+
+# The constraints pick each port budget's reference register from the mean clock arrival when they are read,
+# so they are read on the extracted wires, as sign-off reads them. Read before the parasitics, they picked a
+# register 8 ps early, which this timer then read as 8 ps more setup on the trigger inputs than sign-off.
+# The parasitics are read again behind them for the port loads.
+read_spef $::env(BASE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
     source $::env(REPAIR_SETTINGS_TCL)
@@ -101,11 +107,13 @@ foreach vt {R L SL} {
 # repairs hold where the revision's margin is not met. Unchanged cells are locked, so legalizing moves only
 # resized and new cells. The nets on a changed cell are routed again, and every other wire stays as routed.
 #
-# Sign-off times the port paths from the register nearest the mean clock arrival. A change of a thousandth of a
-# picosecond in that mean can swap it for one 2 ps later, which then reads as lost setup on the trigger inputs,
-# and on those paths this timer reads up to 10 ps more setup than sign-off. The rounds therefore keep 15 ps of
-# setup above the base on this timer, by sizing and threshold swaps alone.
-set setup_aim [expr {$base_setup + 15.0}]
+# Sign-off times the port paths from the register nearest the mean clock arrival, which it picks on the
+# extracted wires at one corner. With the constraints read after the parasitics this timer reads the trigger
+# inputs within 2 ps below and 3.5 ps above sign-off, and a change of a thousandth of a picosecond in the
+# mean can swap the register for one 2 ps later. The rounds therefore keep 5 ps of setup above the base on this
+# timer, by sizing and threshold swaps alone. On the outputs this timer takes the reference register's early
+# arrival, where sign-off takes its late one, and reads about 30 ps less setup than sign-off.
+set setup_aim [expr {$base_setup + 5.0}]
 
 # Hold repair touches only the ends that miss the margin. The trigger inputs are the base's closest setup
 # paths at sign-off, and padding those that met hold cost them setup. The hold fix of one trigger input still
@@ -255,7 +263,9 @@ dict for {name record} $base {
     }
 }
 
-# timing on extracted wires
+# timing on extracted wires, with the reference registers picked again on them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 puts $report [format "eco setup_ps %s hold_ps %s slew_violators %d" [worst_slack max] [worst_slack min] [slew_violators]]
 puts $report [format "cells_base %d added %d removed %d resized %d moved %d moved_pct %.3f changed %d changed_pct %.3f" \

@@ -10,13 +10,15 @@ switch $view {
         write_abstract_lef -bloat_occupied_layers $out/jam_lane.lef
     }
     sdc {
-        # port budgets keep the reference clock pin that the mean arrival picks on the routed tree
+        # port budgets keep the reference clock pin that the mean arrival picks on the extracted tree
+        read_spef $::env(SPEF)
         read_sdc $::env(SDC)
         read_spef $::env(SPEF)
         write_sdc -no_timestamp $out/[file rootname [file tail $::env(SDC)]].sdc
     }
     reports {
         # setup and hold by path group on the extracted parasitics, then the worst paths of each group
+        read_spef $::env(SPEF)
         read_sdc $::env(SDC)
         read_spef $::env(SPEF)
         set report [open $out/$::env(REPORT_NAME) w]
@@ -98,6 +100,7 @@ switch $view {
         set filtered [open $out/timing_view.sdc w]
         puts $filtered [join [constraint_lines $::env(SDC)] "\n"]
         close $filtered
+        read_spef $::env(SPEF)
         read_sdc $out/timing_view.sdc
         read_spef $::env(SPEF)
         write_timing_model -library_name jam_lane_$corners $out/jam_lane_$corners.lib
