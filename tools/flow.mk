@@ -91,7 +91,8 @@ $(PLACE_DB) $(PLACE_DEF) &: $(PLACE_DIR)/inputs.sha
 	    $(LAYPNR) -exit -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@head -6 $(PLACE_DIR)/place.rpt
 
-CTS_INPUTS := $(SDC_FUNC) flow/setup.tcl flow/cts.tcl flow/clock_report.tcl tools/hooks/repair_settings.tcl
+CTS_INPUTS := $(SDC_FUNC) flow/setup.tcl flow/cts.tcl flow/clock_tree.tcl flow/clock_report.tcl flow/clock_tree_report.tcl \
+              tools/hooks/repair_settings.tcl
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DB) $(CTS_INPUTS) content-stamps
 	$(call content_stamp,$(PLACE_DEF) $(CTS_INPUTS),$(shell $(LAYPNR) -version))
@@ -103,6 +104,7 @@ $(CTS_DB) $(CTS_DEF) &: $(CTS_DIR)/inputs.sha
 	@grep -E "mean_arrival" $(CTS_DIR)/clocks.rpt
 
 ROUTE_INPUTS := $(SDC_FUNC) flow/setup.tcl flow/route.tcl flow/timing_report.tcl flow/clock_report.tcl \
+                flow/clock_tree_report.tcl \
                 tools/hooks/repair_settings.tcl
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DB) $(ROUTE_INPUTS) content-stamps

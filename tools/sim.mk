@@ -6,3 +6,4 @@ export SIMULATOR := poppy sim --timescale 1ns/1ps --seed 1
 export SIMULATE_LIST := $(CURDIR)/tools/simulate_list.sh
 export SIMULATE_SEEDED := $(CURDIR)/tools/simulate_seeded.sh
 export SIMULATE_RANDOM := $(CURDIR)/tools/simulate_random.sh
+export SIMULATE_BOUNDED := $(CURDIR)/tools/simulate_bounded.sh
