@@ -242,3 +242,18 @@ eco: $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
 
 # the same views of the ECO revision, in build/handoff/eco
 handoff-eco: $(HANDOFF_ECO_VIEWS)
+
+# enable registers of the synthesized netlist: their enables from the elaborated RTL, how often each is on in
+# the workload run, and what clock gates in their place would save against the release 1.1 power report
+ENABLE_ACTIVITY_DIR := build/enable-activity
+ENABLE_ACTIVITY_POWER ?= build/signoff/jam_lane/power/instances.tsv
+ENABLE_ACTIVITY_LIBERTY := SEQ_RVT_TT_nldm_220123.lib AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz
+
+# four threads for the elaboration, and the simulator's build on two beside its own
+.PHONY: enable-activity
+enable-activity:
+	$(PYTHON) scripts/enable_activity.py --design design.json --rules $(RULES) --netlist $(SYNTH_MAPPED) \
+	    --power $(ENABLE_ACTIVITY_POWER) --simulator "$(SIMULATE_BOUNDED) 2" --macros $(wildcard macros/*.v) \
+	    --cell-models $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    $(foreach file,$(ENABLE_ACTIVITY_LIBERTY),--liberty $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(file)) \
+	    --threads 4 --work $(ENABLE_ACTIVITY_DIR) --report $(ENABLE_ACTIVITY_DIR)/enable_activity.rpt
