@@ -4,8 +4,9 @@ jam_lane design review
 The plan was reviewed against the requirements alone, before any design work,
 for faults in ordinary operation, at limits, errors and mode changes, and in
 the budgets. Each finding was worked through as a concrete case. A second set
-of cases came from a later reading of the plan (S1 to S5), and a third from the
-review of release 1.0 (F1 to F7). The table keeps the
+of cases came from a later reading of the plan (S1 to S5), a third from the
+review of release 1.0 (F1 to F7), and a fourth from that of release 1.1 (F8
+and F9). The table keeps the
 failing case, its severity, the fix, and the test or run that covers it. Bench
 runs are those of the top-level testbench (the jam_lane verification plan
 lists them).
@@ -229,3 +230,23 @@ lists them).
      - sign-off slack in shift at SS, TT and FF; the hand-off timing reports
        give the write data pins' own setup and hold slack in each mode and
        corner
+   * - F8
+     - The README's table of the register polarity step counted inverters in
+       synthesis only, so it read as fewer inverters in silicon, where the
+       routed layout of release 1.1 holds 14,927 against 10,341 in release
+       1.0, since placement's repair rebuffers with inverter pairs.
+     - minor
+     - The table gives the inverters and buffers of each routed layout, with
+       their area, and says why the layout has more inverters.
+     - counts of the final DEFs by ``scripts/cells.py`` (release-1 and
+       release-2 layouts)
+   * - F9
+     - 4,582 of the 13,340 registers are enable registers whose hold muxes
+       synthesis folded into their logic, so each takes a clock edge in
+       every cycle; the release gave no figure for what gating them would
+       save.
+     - minor
+     - No RTL change in this release. The enables' duty in the workload and
+       the saving of clock gates in their place are measured and priced, as
+       the basis for a later RTL change.
+     - ``make enable-activity`` (run enable-gating-1)

@@ -453,6 +453,37 @@ and sequence pipeline while the rule is disabled, and the insert path while no
 insert runs. Every gate enable includes its domain's reset. In test mode the
 reset synchronizers pass the reset ports directly.
 
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` reaches its registers through six levels of SLVT cells, built by
+the flow's own script from the placement. A root buffer beside the west pin
+drives four trunk buffers halfway to the middle of the core, and these drive
+the centre buffers at the middle. Each centre buffer drives two or three
+branch buffers, each branch buffer drives region buffers and clock gates, and
+these drive the leaf buffers of up to 48 registers. Regions and leaves are cut
+from the placement into groups of equal size, no wider than 100 um and 60 um.
+A clock pin must see an edge of at most 60 ps at the typical corner, and one
+buffer drives at most about 110 um of M6 or M7 within it, so every upper net
+is kept to about 100 um from its driver. The middle of the core lies 164 um
+from the pin and the furthest regions about 220 um beyond it, which sets the
+two trunk levels and the branch level. A branch buffer stands where the longer
+of its two halves (from the middle, and on to its furthest node) is shortest,
+and at least 90 um from the middle, so that near groups are reached over
+about as much wire as far ones and the tree needs no delay cells to balance.
+The upper nets run on M6 and M7 at twice the spacing. The 21 clock gates are
+nodes of the tree at the level of the region buffers, each an ICGx8DC that
+drives the four to seven leaves of its own registers. Each SRAM clock pin has
+a buffer of its own beside the pin, fed from the net of the nearest leaf, so
+the SRAMs are clocked with the registers around them.
+
+The tree holds the registers within 40 ps of each other at SS and the port
+registers within 30 ps of the mean arrival, which the port budgets count
+from. Its insertion delay, about 213 ps at SS, lies near the floor that the
+pin position, the M6 and M7 resistance and the 60 ps edge allow with a
+balanced tree, about 205 to 210 ps. pclk, with 95 registers beside the APB
+pins, has a three-level tree of its own.
+
 Crossing
 ~~~~~~~~
 
@@ -544,7 +575,8 @@ M7 vertical and M8 horizontal straps. The M8 straps are the block's supply
 pins, and signals stay on M1 to M7. The SRAMs' M4 supply pins are joined by M5
 stripes. The static IR drop is at most 3% on each rail, with 1.8 mW for each
 rule SRAM and 1.0 mW for the template SRAM and for the slip FIFO. The clock
-enters on the west edge at the band and its trunk runs along the band.
+enters on the west edge at the band, and its trunk runs along the band to the
+middle of the core.
 
 Timing budgets
 --------------

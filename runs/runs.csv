@@ -21,3 +21,9 @@ polarity-1-c,route,81.2,0.0,7.7,,,11306.5,0.579,flow (routed; power by the sign-
 polarity-1-d,route,93.4,0.0,8.1,,,11117.2,0.576,flow (routed; power by the sign-off power check),every form (kept): 3764 removed; 14927 in the layout after rebuffering; 136.17 mW
 eco-3,eco,98.9,0.0,4.2,0,0,11117.2,0.576,signoff (--only slack on each form),ECO on the release 1.1 base: hold repair at missed ends only and a setup aim 15 ps above the base; 16 instances changed; 2 moved (0.002%); none added
 release-2,final,98.6,0.0,6.8,0,0,11117.2,0.576,signoff (whole run of both revisions),make signoff SIGNOFF_FLAGS=--release from a clean checkout of 5b3a5de: base SIGNOFF PASS; record check against the figures recorded in 5b3a5de passes; own checks pass (equivalence chain 3124/29812/29812 points proved)
+cts-2-a,route,84.1,0.0,7.6,,,,,flow (routed; clock report),five-level own tree: 163 um trunk to four centre buffers; mean arrival 216.1 ps at SS; skew 32.9 ps; 18 clock pins over 60 ps at TT
+cts-2-b,route,80.5,0.0,8.0,,,,,flow (routed; clock report),six levels with branch buffers halfway to groups of equal count; 208.5 ps; skew 44.6 ps; 21 clock pins over 60 ps at TT
+cts-2-c,route,60.5,0.0,5.7,,,,,flow (routed; clock report),as b with cells sized on global routes to even out the leaves; 211.4 ps; skew 45.9 ps; 8 clock pins over 60 ps at TT
+cts-2-d,route,85.6,0.0,7.8,,,,,flow (routed; clock report),groups by place and branch buffers at equal halves (BUFx16f leaves); 212.4 ps; skew 38.2 ps; 1 clock pin over 60 ps at TT
+cts-2,route,91.1,0.0,7.5,0,0,11147.4,0.577,flow (routed; clock report) and signoff --only slack/clocks/electrical/power,kept tree at 96617bb: six levels; 213.4 ps (214.9 by sign-off); skew 36.7 ps; no clock pin over 60 ps at TT; 458 clock buffers; sign-off setup +88.0 ps at SS and hold +7.5 ps at FF; clock network 9.44 mW
+eco-4,eco,88.9,0.0,3.5,0,0,,,signoff --only slack/clocks/electrical/power,ECO on the cts-2 base with the constraints read after the parasitics and a setup aim of base + 5 ps; 26 changed; 6 moved (0.007%); 2 added; hold buffers 2.39%

@@ -111,7 +111,7 @@ def main():
             text.valign = db.VAlign.VAlignCenter
             top.shapes(layers["labels"]).insert(text)
             counts["macros"] += 1
-        elif name.startswith("clkbuf") or name.startswith("clkload"):
+        elif name.startswith(("clkbuf", "clkload", "clk_core_")) or "_leaf_" in name or master.startswith("ICG"):
             box("clock", x, y, x + width, y + height)
             counts["clock"] += 1
         else:

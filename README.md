@@ -31,6 +31,51 @@ A release is rebuilt by checking out its commit into a clean tree and running
 which lets a register store its complement where that saves an inverter, and
 times the rule SRAM write data as single-cycle paths in shift mode.
 
+## Release 1.2 in preparation: the clock tree rebuilt
+
+Since release 1.1 the clk_core tree is the project's own (`flow/clock_tree.tcl`,
+record `runs/cts-2.rst`): six levels of SLVT cells from a root at the west pin
+through trunk, centre, branch and region buffers to leaves of up to 48
+registers, with the 21 clock gates (now ICGx8DC) as nodes beside the region
+buffers, every upper net kept within about 110 um of its driver for the 60 ps
+clock-pin edge, and the upper nets on M6 and M7. The ECO script reads its
+constraints after the parasitics and keeps 5 ps of setup above the base
+(`runs/eco-4.rst`). The figures below come from the layouts of commit 96617bb
+(flow and ECO rebuilt from it), timed by the sign-off command with
+`--only slack,clocks,electrical,power` on each revision; the full sign-off and
+the release run of release 1.2 follow (status below).
+
+| figure | release 1.1 (release-2) | this tree (96617bb) |
+|---|---|---|
+| mean clock arrival, SS / TT / FF (sign-off clocks) | 292.1 / 228.0 / 193.9 ps | 214.9 / 176.0 / 156.7 ps |
+| register arrivals at SS (own clock report) | 272.3 to 309.3 ps, mean 288.2 | 193.6 to 230.3 ps, mean 213.4 |
+| skew over the clk_core registers, SS (sign-off / own report) | 40.0 / 37.0 ps | 36.9 / 36.7 ps |
+| port registers from the mean, SS (sign-off, bar 30 ps) | 13.7 ps | 17.3 ps |
+| clock pins over 60 ps at TT (own clock report; sign-off clock slew) | 0; 34.7 ps | 0; 35.9 ps |
+| clock levels, clk_core | 9 | 6 |
+| clock buffers (clk_core + pclk) | 494 + 7, 119.7 um2 in clk_core | 458 + 7, 118.5 um2 in clk_core |
+| clock gates | 21 ICGx1, 5.5 um2 | 21 ICGx8DC, 14.7 um2 |
+| clock network power, TT workload | 8.58 mW | 9.44 mW |
+| register power, TT workload | 16.77 mW | 16.81 mW |
+| total power, TT workload | 136.17 mW | 137.07 mW |
+| setup at SS / TT / FF | +98.6 / +151.8 / +177.6 ps | +88.0 / +147.6 / +177.0 ps |
+| hold at SS / TT / FF (6 ps) | +19.6 / +12.9 / +6.8 ps | +19.1 / +12.9 / +7.5 ps |
+| shift mode, setup SS / hold FF | +484.7 / +6.8 ps | +470.9 / +7.5 ps |
+| SLVT share (own threshold count) | 11.6% | 11.3%: 8,144 cells, of them the 486 cells of the two clock trees and gates, the rest on paths that repair sped up |
+| ECO: setup at SS against the base | +98.9 against +98.6 ps | +88.9 against +88.0 ps |
+| ECO: hold at SS / FF (10 ps) | +16.9 / +4.2 ps | +15.1 / +3.5 ps |
+| ECO: instances changed, moved | 16, 2 (0.002%) | 26, 6 (0.007%) |
+| ECO: hold buffers | 2.23% of cell area | 2.39% of cell area |
+
+The insertion delay falls by a quarter, skew and the edge limit hold, and
+the tree has fewer buffers in less area. The 200 ps aim for the mean arrival
+is missed: three attempts reached 208.5 to 216.1 ps, and the floor that the
+pin on the west edge, the M6 and M7 resistance (the router keeps their wires
+at the layers' own width) and the 60 ps edge set for a balanced tree is about
+205 to 210 ps (`runs/cts-2.rst`). The clock network draws 0.86 mW more than in
+release 1.1, over the aim of less: the region level (0.89 mW) and the larger
+gates (0.17 mW) cost more than the upper levels save.
+
 ## Targets and results
 
 Release 1.1 is signed off. The release run release-2 (`make signoff
@@ -109,9 +154,17 @@ is no flat timing across a hierarchy to run.
 | inverters in synthesis | 10,281 | 6,517 |
 | synthesized cell area | 7,561.7 um2 | 7,466.9 um2 |
 | routed cell area | 11,257.1 um2 | 11,117.2 um2 |
+| inverters in the routed layout | 10,341 (529.7 um2) | 14,927 (905.8 um2) |
+| buffers in the routed layout | 18,479 (2,530.7 um2) | 17,672 (1,908.0 um2) |
 | die area | 72,691.7 um2 | 72,519.4 um2 |
 | workload power (TT) | 136.59 mW | 136.17 mW |
 | of it SRAMs, registers, clock network, other logic | 107.87, 16.58, 9.08, 3.06 mW | 107.88, 16.77, 8.58, 2.94 mW |
+
+The inverter counts above the layout rows are those of synthesis. In the
+routed layout release 1.1 holds more inverters than release 1.0, because
+placement's repair replaces large slew buffers by pairs of small inverters
+(`runs/polarity-1.rst`), and fewer buffers, with less cell area in both
+(counts of the final DEFs by `scripts/cells.py`).
 
 The aim was 8,000 fewer inverters; the step reaches 3,764. Most of those
 left sit in hold loops of registers also read in their inverted form, in
@@ -128,9 +181,11 @@ commit 5b3a5de, with the hand-off views of each (routed database, GDS,
 netlist, parasitics, abstract, timing views and reports by mode and corner,
 constraints, the scan chain order with each cell's polarity, and the ECO
 report), the integration notes (`doc/integration.rst`) and the release review
-findings F1 to F7 (`doc/design_review.rst`). The figures in this README come
-from release-2 unless a row names another run, and later commits change only
-documents and records.
+findings F1 to F7 (`doc/design_review.rst`). The figures in the target
+tables come from release-2 unless a row names another run. Since then the
+clock tree, the ECO's timing and the hand-off views' constraints have
+changed; the section above gives their figures at commit 96617bb, and
+release 1.2 will carry them through a release run.
 
 The RTL is frozen at commit 3315df3 (`runs/rtl_freeze.rst`). The only RTL
 change since is the start of the SRAM wrappers' write-data assertions at the
@@ -159,7 +214,13 @@ Closed:
   and the integration notes;
 - CI: bench, coverage, mutants, the flow through placement with its own checks,
   equivalence of the placed netlist, the planted equivalence reports, gate
-  cases and scan chain view, and the early sign-off.
+  cases and scan chain view, and the early sign-off;
+- after release 1.1: the clock tree rebuilt in six levels (insertion from
+  288.2 to 213.4 ps at SS, skew 36.7 ps, 458 clock buffers), the tree of
+  release 1.1 recorded stage by stage, the ECO rebuilt on it, the constraints
+  read after the parasitics in the ECO and the hand-off views (the ECO's timer
+  now within 3.4 ps of sign-off on the trigger inputs, from 10.6 ps), and the
+  enable registers' clock power analysed.
 
 Open:
 
@@ -171,9 +232,24 @@ Open:
 - the sign-off command's RTL comparison rests on random cycles for 3,294 of
   its 6,040 points, the cones of the units listed under `[[retimed]]`; the own
   equivalence chain proves every point.
-- the clock insertion delay is about 290 ps at SS on the 888.888 ps period
-  (272 to 309 ps over the registers, release-2 clock report); the integration
-  notes say what the top must balance, and reducing it is later work.
+- release 1.2 is not yet released: the rebuilt clock tree and ECO of commit
+  96617bb have passed the sign-off command's slack, clocks, electrical and
+  power checks on both revisions, and the release run from a clean checkout,
+  with its recorded figures, is still to be made.
+- the mean clock arrival at SS is 213.4 ps (own clock report; 214.9 ps by
+  sign-off), above the 200 ps aim, after three attempts; the floor for a
+  balanced tree with this pin, these layers and the 60 ps edge is about 205 to
+  210 ps (`runs/cts-2.rst`).
+- the clock network draws 9.44 mW on the workload at TT, 0.86 mW more than
+  release 1.1 and over the aim of less; the region level and the larger gates
+  cost it (`runs/cts-2.rst`).
+- on the trigger outputs the layout tool's timer reads about 30 ps less setup
+  than sign-off, since it times an output budget from the reference
+  register's early clock arrival; the inputs agree within 3.4 ps
+  (`runs/eco-4.rst`).
+- clock gating of the 4,582 enable registers would save about 5.3 mW of
+  register clock power for 212 gates (`runs/enable-gating-1.rst`); it needs an
+  RTL change and is later work.
 - the hand-off constraints keep each port budget on the reference clock pin
   that the mean arrival picks, an inner pin, so they serve timing of the flat
   netlist, not a top that reads the timing views.
@@ -213,6 +289,7 @@ early sign-off of the placed layout.
 | `make equiv`, `make equiv-final`, `make equiv-eco` | equivalence with the RTL of the placed netlist and of each revision's final netlist |
 | `make early` | early sign-off of the placed layout |
 | `make check-floorplan`, `make check-slvt` | the floorplan, scan and threshold checks |
+| `make enable-activity` | how often each enable of the enable registers is on in the workload run, and what clock gates would save against the sign-off power report in `build/signoff/jam_lane` |
 
 `build` should be a link to a folder with room (the flow writes a few GB).
 
