@@ -65,3 +65,17 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
     assign GCLK = CLK & enable;
 endmodule
+
+module ICGx8DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg enable;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable <= ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
