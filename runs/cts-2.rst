@@ -251,5 +251,7 @@ Smaller region buffers and gates would give some of it back at the cost of
 skew (the ICGx5 gates left 48 ps), and the enable registers' gating
 (enable-gating-1) would save far more.
 
-Not checked in this record: DRC, LVS, IR drop and the rest of sign-off, which
-the sign-off runs of the release cover.
+The whole sign-off of both revisions then ran on the same layouts with
+``--record`` (run signoff-3) and gave SIGNOFF PASS on each, with the static IR
+drop at 2.16% on the worst rail as before and DRC and LVS clean. The release
+run from a clean checkout is not part of this record.

@@ -27,3 +27,4 @@ cts-2-c,route,60.5,0.0,5.7,,,,,flow (routed; clock report),as b with cells sized
 cts-2-d,route,85.6,0.0,7.8,,,,,flow (routed; clock report),groups by place and branch buffers at equal halves (BUFx16f leaves); 212.4 ps; skew 38.2 ps; 1 clock pin over 60 ps at TT
 cts-2,route,91.1,0.0,7.5,0,0,11147.4,0.577,flow (routed; clock report) and signoff --only slack/clocks/electrical/power,kept tree at 96617bb: six levels; 213.4 ps (214.9 by sign-off); skew 36.7 ps; no clock pin over 60 ps at TT; 458 clock buffers; sign-off setup +88.0 ps at SS and hold +7.5 ps at FF; clock network 9.44 mW
 eco-4,eco,88.9,0.0,3.5,0,0,,,signoff --only slack/clocks/electrical/power,ECO on the cts-2 base with the constraints read after the parasitics and a setup aim of base + 5 ps; 26 changed; 6 moved (0.007%); 2 added; hold buffers 2.39%
+signoff-3,final,88.0,0.0,7.5,0,0,11147.4,0.577,signoff (whole run of both revisions with --record),layouts of 96617bb rebuilt in the working tree: base SIGNOFF PASS (28 passed) and ECO SIGNOFF PASS (29 passed; setup +88.9 ps; hold +3.5 ps at FF with 10 ps); IR 2.16%; figures recorded in runs/signoff.csv

@@ -41,9 +41,15 @@ buffers, every upper net kept within about 110 um of its driver for the 60 ps
 clock-pin edge, and the upper nets on M6 and M7. The ECO script reads its
 constraints after the parasitics and keeps 5 ps of setup above the base
 (`runs/eco-4.rst`). The figures below come from the layouts of commit 96617bb
-(flow and ECO rebuilt from it), timed by the sign-off command with
-`--only slack,clocks,electrical,power` on each revision; the full sign-off and
-the release run of release 1.2 follow (status below).
+(flow and ECO rebuilt from it), on which the whole sign-off command ran for
+each revision with `--record` (run signoff-3; the figures it recorded are in
+`runs/signoff.csv`), and the own checks beside it:
+
+    SIGNOFF PASS jam_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jam_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release run of release 1.2 from a clean checkout is still to be made
+(status below).
 
 | figure | release 1.1 (release-2) | this tree (96617bb) |
 |---|---|---|
@@ -66,6 +72,9 @@ the release run of release 1.2 follow (status below).
 | ECO: hold at SS / FF (10 ps) | +16.9 / +4.2 ps | +15.1 / +3.5 ps |
 | ECO: instances changed, moved | 16, 2 (0.002%) | 26, 6 (0.007%) |
 | ECO: hold buffers | 2.23% of cell area | 2.39% of cell area |
+| static IR drop, worst rail | 2.16% | 2.16% |
+| routed cell area, die area | 11,117.2, 72,519.4 um2 | 11,147.4, 72,519.4 um2 |
+| wire length | 839,702 um | 828,734 um |
 
 The insertion delay falls by a quarter, skew and the edge limit hold, and
 the tree has fewer buffers in less area. The 200 ps aim for the mean arrival
@@ -233,9 +242,9 @@ Open:
   its 6,040 points, the cones of the units listed under `[[retimed]]`; the own
   equivalence chain proves every point.
 - release 1.2 is not yet released: the rebuilt clock tree and ECO of commit
-  96617bb have passed the sign-off command's slack, clocks, electrical and
-  power checks on both revisions, and the release run from a clean checkout,
-  with its recorded figures, is still to be made.
+  96617bb gave SIGNOFF PASS on both revisions in the whole sign-off with
+  `--record` (signoff-3), and the release run from a clean checkout, with its
+  hand-off views, is still to be made.
 - the mean clock arrival at SS is 213.4 ps (own clock report; 214.9 ps by
   sign-off), above the 200 ps aim, after three attempts; the floor for a
   balanced tree with this pin, these layers and the 60 ps edge is about 205 to
