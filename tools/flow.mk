@@ -265,3 +265,10 @@ HANDOFF_ECO_VIEWS := $(addprefix $(HANDOFF_ECO_DIR)/,$(HANDOFF_FILES) eco.rpt)
 $(HANDOFF_ECO_DIR)/eco.rpt: $(ECO_DB)
 	@mkdir -p $(@D)
 	cp $(ECO_DIR)/eco.rpt $@
+
+# power of the clock cells by level of the tree, at the typical corner with every clock net toggling
+CLOCK_POWER_REPORT := $(FINAL_DIR)/clock_power.rpt
+$(CLOCK_POWER_REPORT): $(FINAL_DEF) flow/setup.tcl flow/clock_power.tcl
+	OUT_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DB) SPEF=$(FINAL_DIR)/jam_lane.spef SDC=$(SDC_FUNC) CORNERS=typical \
+	    THREADS=$(THREADS) $(LAYPNR) -exit -log $(FINAL_DIR)/clock_power.log flow/clock_power.tcl > /dev/null \
+	    || { tail -20 $(FINAL_DIR)/clock_power.log; exit 1; }
