@@ -33,7 +33,7 @@ signoff-eco: $(SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS)
 	    $(MAKE) -k own-checks-eco handoff-eco || status=1; exit $$status
 
 # the targets that the sign-off command does not measure, on the routed layout
-.PHONY: own-checks own-checks-eco check-slvt-final check-slvt-eco clock-report
+.PHONY: own-checks own-checks-eco check-slvt-final check-slvt-eco clock-report clock-power
 own-checks: scan-shift reset-x check-slvt-final check-floorplan clock-report equiv-final build/gate/base/gate_bench.ok
 
 # the ECO changes no logic, clock tree or pins, which sign-off's frozen check holds; its share of SLVT cells,
@@ -61,6 +61,10 @@ check-slvt-final: $(FINAL_DEF)
 clock-report: $(ROUTE_DEF)
 	grep -E "insertion_ps|mean_arrival|clock_pins_over" $(ROUTE_DIR)/clocks.rpt
 	! grep -E "mean_arrival.* MISS " $(ROUTE_DIR)/clocks.rpt
+
+# clock cells' power by level of the tree, to compare trees (every clock net toggling, gates open)
+clock-power: $(CLOCK_POWER_REPORT)
+	cat $(CLOCK_POWER_REPORT)
 
 picture: $(PLACE_PICTURE)
 
