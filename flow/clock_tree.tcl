@@ -6,7 +6,8 @@
 # equal size, and cut again while wider than a set span, so that every branch carries a like load. A clock pin
 # must see an edge of 60 ps at the typical corner, and 160 um of M6 from one driver already gives 75 ps, so no
 # upper net reaches further than about 110 um from its driver. The upper nets keep to M6 and M7 at twice the
-# spacing.
+# spacing. Most of the tree's power is spent at the leaves, so leaves are BUFx8 and branch buffers BUFx16f,
+# and the cells of the nodes and late leaves are then chosen by the estimated arrival of their registers.
 
 # sinks and spans in microns
 set tree_leaf_limit 48
@@ -144,7 +145,7 @@ proc tree_leaves {sinks driver_net name} {
     set leaves {}
     set index 0
     foreach group $groups {
-        set leaf [tree_cell BUFx12_ASAP7_75t_SL ${name}_leaf_$index [tree_centre $group]]
+        set leaf [tree_cell BUFx8_ASAP7_75t_SL ${name}_leaf_$index [tree_centre $group]]
         set net [[$leaf findITerm Y] getNet]
         foreach item $group {
             set iterm [lindex $item 3]
@@ -252,7 +253,7 @@ proc build_clock_tree {port_name} {
                 set y [expr {$middle_y + ($group_y - $middle_y) * $::tree_branch_reach / $distance}]
             }
         }
-        set branch [tree_cell BUFx24_ASAP7_75t_SL ${port_name}_branch_$index [list $x $y]]
+        set branch [tree_cell BUFx16f_ASAP7_75t_SL ${port_name}_branch_$index [list $x $y]]
         set net [[$branch findITerm Y] getNet]
         foreach item $group {
             set iterm [lindex $item 3]
@@ -316,3 +317,90 @@ proc build_clock_tree {port_name} {
 }
 
 
+
+# late arrival at the slow corner of every register below a node (region buffer or clock gate) or a leaf
+proc tree_sink_arrivals {inst} {
+    set master [[$inst getMaster] getName]
+    set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+    set loads {}
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    set arrivals {}
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} {
+            set arrivals [concat $arrivals [tree_sink_arrivals $load]]
+        } else {
+            lappend arrivals [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        }
+    }
+    return $arrivals
+}
+
+proc tree_mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max([llength $values], 1)}]
+}
+
+# node and leaf cells by estimated arrival
+# The placement estimate spreads the arrivals about 1.5 times as wide as the routed layout, and the margins
+# are in its picoseconds. A region buffer whose registers are clocked ahead of the mean of all nodes by more
+# than the node margin becomes a BUFx12, one as far behind it a BUFx24. The gates keep their cell. A leaf
+# whose last register is still later than the mean by the leaf margin then becomes a BUFx10, which is as fast
+# as a BUFx12 at these loads and draws less.
+proc balance_clock_tree {port_name node_margin leaf_margin} {
+    estimate_parasitics -placement
+    set_propagated_clock [get_clocks $port_name]
+    set block [ord::get_db_block]
+
+    set nodes {}
+    set all {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match ${port_name}_region_* $name] && ![string match *_leaf_* $name]} {
+            set arrivals [tree_sink_arrivals $inst]
+            lappend nodes [list $inst [tree_mean $arrivals]]
+            set all [concat $all $arrivals]
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set all [concat $all [tree_sink_arrivals $inst]]
+        }
+    }
+    set mean [tree_mean $all]
+    foreach item $nodes {
+        lassign $item inst arrival
+        if {$arrival < $mean - $node_margin} {
+            $inst swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+        } elseif {$arrival > $mean + $node_margin} {
+            $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+        } else {
+            continue
+        }
+        puts [format "%s: %.1f ps against a mean of %.1f ps, now %s" [$inst getName] $arrival $mean \
+            [[$inst getMaster] getName]]
+    }
+    detailed_placement
+
+    estimate_parasitics -placement
+    set all {}
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match *_leaf_* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx8_ASAP7_75t_SL"} {
+            set arrivals [tree_sink_arrivals $inst]
+            lappend leaves [list $inst [tcl::mathfunc::max {*}$arrivals]]
+            set all [concat $all $arrivals]
+        }
+    }
+    set mean [tree_mean $all]
+    set faster 0
+    foreach item $leaves {
+        lassign $item inst latest
+        if {$latest > $mean + $leaf_margin} {
+            $inst swapMaster [[ord::get_db] findMaster BUFx10_ASAP7_75t_SL]
+            incr faster
+        }
+    }
+    puts [format "%d of %d leaves now BUFx10, mean arrival %.1f ps" $faster [llength $leaves] $mean]
+    detailed_placement
+}

@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
 source [file dirname [info script]]/clock_tree.tcl
 lassign [build_clock_tree clk_core] upper_nets region_nets
 detailed_placement
+balance_clock_tree clk_core 6.0 15.0
 clock_tree_synthesis -clk_nets [get_nets -of_objects [get_ports pclk]] -buf_list {BUFx12_ASAP7_75t_SL} \
     -root_buf BUFx12_ASAP7_75t_SL -max_skew 0 -no_inverters
 
