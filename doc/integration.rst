@@ -99,7 +99,7 @@ The tree runs from the ``clk_core`` pin in six levels of SLVT buffers, with the
 21 clock gates as nodes at the fifth (specification, section Clock tree). It
 is built for equal arrival at all registers, and its insertion delay is about
 a quarter of the period. The figures come from the own clock report on the
-routed layout of this release (run cts-2; the release record repeats them on
+routed layout of this release (run cts-3; the release record repeats them on
 the release run's layout), and the ECO revision keeps the tree. Insertion and
 skew are taken over the 13,241 clk_core registers. The mean arrival is the
 one at which the port budgets count. The port register farthest from it
@@ -109,9 +109,9 @@ stands at the offset given, which sign-off holds to 30 ps.
 corner  insertion (ps)  skew (ps)  mean arrival  worst port   pclk mean
                                    (ps)          register     arrival (ps)
 ======  ==============  =========  ============  ===========  ============
-SS      193.6 to 230.3  36.7       213.4         +15.6 ps     101.2
-TT      158.8 to 191.0  32.1       174.5         +16.4 ps     78.8
-FF      141.6 to 172.3  30.6       155.2         +17.0 ps     66.7
+SS      193.7 to 228.4  34.7       213.3         +13.3 ps     101.2
+TT      158.1 to 189.3  31.3       173.5         +15.0 ps     78.9
+FF      140.1 to 170.3  30.2       153.6         +16.4 ps     66.9
 ======  ==============  =========  ============  ===========  ============
 
 Release 1.1 had a tree of nine levels with a mean arrival of 288.2 ps at SS
@@ -119,7 +119,7 @@ Release 1.1 had a tree of nine levels with a mean arrival of 288.2 ps at SS
 
 The port budgets count from the mean arrival, not from the ``clk_core``
 pin. The top must therefore balance each lane's ``clk_core`` pin as a sink
-whose insertion delay is the mean arrival of the corner (213.4 ps at SS
+whose insertion delay is the mean arrival of the corner (213.3 ps at SS
 on the 888.888 ps period), so that the lane's registers are clocked together
 with the SerDes and with the other lanes. A SerDes clocked when the clock
 reaches the lane's pin would change its data about 213 ps before the lane's
@@ -136,7 +136,7 @@ since both minimum delays are 0. All lanes have the same tree, so the top
 balances the 32 ``clk_core`` pins, at every corner, within a skew that it
 spends from the 294.1 ps. The two lanes of a matrix path share no part of
 their trees, so the 5% derates on them are not credited back: at SS they take
-about 21 ps of the 294.1 ps (10% of the 213.4 ps mean arrival), against about
+about 21 ps of the 294.1 ps (10% of the 213.3 ps mean arrival), against about
 29 ps with the tree of release 1.1. The timing views carry the insertion
 delay and the lane's slack in their arcs, so a top-level timer sees these
 paths whole.

@@ -477,12 +477,21 @@ drives the four to seven leaves of its own registers. Each SRAM clock pin has
 a buffer of its own beside the pin, fed from the net of the nearest leaf, so
 the SRAMs are clocked with the registers around them.
 
+The root, trunk and centre buffers are BUFx24 and the branch buffers
+BUFx16f. Most of the tree's power is drawn at the leaves, so the leaves are
+BUFx8. Once the tree is placed, the flow times it on the placement estimate
+and sizes two levels by the arrival of their registers: a region buffer
+whose registers are clocked more than 6 ps (estimated) ahead of the mean of
+all nodes is a BUFx12, one as far behind it a BUFx24 and the others
+BUFx16f, and a leaf whose last register is still 15 ps late is a BUFx10.
+
 The tree holds the registers within 40 ps of each other at SS and the port
 registers within 30 ps of the mean arrival, which the port budgets count
 from. Its insertion delay, about 213 ps at SS, lies near the floor that the
 pin position, the M6 and M7 resistance and the 60 ps edge allow with a
-balanced tree, about 205 to 210 ps. pclk, with 95 registers beside the APB
-pins, has a three-level tree of its own.
+balanced tree, about 205 to 210 ps. The clock network draws about 8.4 mW at
+TT on the workload. pclk, with 95 registers beside the APB pins, has a
+three-level tree of its own.
 
 Crossing
 ~~~~~~~~

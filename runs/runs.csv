@@ -28,3 +28,11 @@ cts-2-d,route,85.6,0.0,7.8,,,,,flow (routed; clock report),groups by place and b
 cts-2,route,91.1,0.0,7.5,0,0,11147.4,0.577,flow (routed; clock report) and signoff --only slack/clocks/electrical/power,kept tree at 96617bb: six levels; 213.4 ps (214.9 by sign-off); skew 36.7 ps; no clock pin over 60 ps at TT; 458 clock buffers; sign-off setup +88.0 ps at SS and hold +7.5 ps at FF; clock network 9.44 mW
 eco-4,eco,88.9,0.0,3.5,0,0,,,signoff --only slack/clocks/electrical/power,ECO on the cts-2 base with the constraints read after the parasitics and a setup aim of base + 5 ps; 26 changed; 6 moved (0.007%); 2 added; hold buffers 2.39%
 signoff-3,final,88.0,0.0,7.5,0,0,11147.4,0.577,signoff (whole run of both revisions with --record),layouts of 96617bb rebuilt in the working tree: base SIGNOFF PASS (28 passed) and ECO SIGNOFF PASS (29 passed; setup +88.9 ps; hold +3.5 ps at FF with 10 ps); IR 2.16%; figures recorded in runs/signoff.csv
+cts-3-a,route,88.8,0.0,7.1,,,,,flow (routed; clock report; clock power report),leaves up to 64 registers and 70 um: clock cells 9.67 mW; 215.5 ps; skew 42.7 ps; 4 clock pins over 60 ps at TT
+cts-3-b,route,89.0,0.0,6.7,,,,,flow (routed; clock report; clock power report),leaves up to 80 registers and 85 um: clock cells 9.08 mW; 217.4 ps; skew 46.6 ps; 33 clock pins over 60 ps at TT
+cts-3-c,route,91.5,0.0,4.6,,,,,flow (routed; clock report; clock power report),BUFx8 leaves: clock cells 9.55 mW; 216.6 ps; skew 40.1 ps
+cts-3-d,route,78.5,0.0,7.3,,,,,flow (routed; clock report; clock power report),BUFx8 leaves up to 40 registers and BUFx10 above: clock cells 9.82 mW; 213.5 ps; skew 41.5 ps
+cts-3-e,route,42.1,0.0,8.4,,,,,flow (routed; clock report; clock power report),BUFx8 leaves and region buffers by estimated arrival: clock cells 9.56 mW; 217.7 ps; skew 39.4 ps; trigger inputs lose setup
+cts-3-f,route,81.9,0.0,6.8,,,,,flow (routed; clock report; clock power report),as cts-3-e with late leaves BUFx12: clock cells 9.71 mW; 217.4 ps; skew 37.1 ps
+cts-3-g,route,84.0,0.0,7.5,,,,,flow (routed; clock report; clock power report),as cts-3-e with late leaves BUFx10: clock cells 9.62 mW; 217.5 ps; skew 36.6 ps
+cts-3,route,83.4,0.0,7.3,,,,0.577,flow (routed; clock report; clock power report) and signoff --only power,kept tree at ecf3ab9: as cts-3-g with BUFx16f branch buffers; clock cells 9.47 mW (sign-off clock network 8.40 mW); 213.3 ps; skew 34.7 ps; no clock pin over 60 ps at TT; 458 clock buffers in 96.1 um2
