@@ -34,15 +34,17 @@ times the rule SRAM write data as single-cycle paths in shift mode.
 ## Release 1.2 in preparation: the clock tree rebuilt
 
 Since release 1.1 the clk_core tree is the project's own (`flow/clock_tree.tcl`,
-record `runs/cts-2.rst`): six levels of SLVT cells from a root at the west pin
-through trunk, centre, branch and region buffers to leaves of up to 48
-registers, with the 21 clock gates (now ICGx8DC) as nodes beside the region
-buffers, every upper net kept within about 110 um of its driver for the 60 ps
-clock-pin edge, and the upper nets on M6 and M7. The ECO script reads its
+records `runs/cts-2.rst` and `runs/cts-3.rst`): six levels of SLVT cells from a
+root at the west pin through trunk, centre, branch and region buffers to leaves
+of up to 48 registers, with the 21 clock gates (now ICGx8DC) as nodes beside the
+region buffers, every upper net kept within about 110 um of its driver for the
+60 ps clock-pin edge, and the upper nets on M6 and M7. The leaves are BUFx8,
+and once the tree is placed the region buffers and the late leaves are sized
+by the estimated arrival of their registers. The ECO script reads its
 constraints after the parasitics and keeps 5 ps of setup above the base
-(`runs/eco-4.rst`). The figures below come from the layouts of commit 96617bb
+(`runs/eco-4.rst`). The figures below come from the layouts of commit ecf3ab9
 (flow and ECO rebuilt from it), on which the whole sign-off command ran for
-each revision with `--record` (run signoff-3; the figures it recorded are in
+each revision with `--record` (run signoff-4; the figures it recorded are in
 `runs/signoff.csv`), and the own checks beside it:
 
     SIGNOFF PASS jam_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -51,39 +53,40 @@ each revision with `--record` (run signoff-3; the figures it recorded are in
 The release run of release 1.2 from a clean checkout is still to be made
 (status below).
 
-| figure | release 1.1 (release-2) | this tree (96617bb) |
+| figure | release 1.1 (release-2) | this tree (ecf3ab9, signoff-4) |
 |---|---|---|
-| mean clock arrival, SS / TT / FF (sign-off clocks) | 292.1 / 228.0 / 193.9 ps | 214.9 / 176.0 / 156.7 ps |
-| register arrivals at SS (own clock report) | 272.3 to 309.3 ps, mean 288.2 | 193.6 to 230.3 ps, mean 213.4 |
-| skew over the clk_core registers, SS (sign-off / own report) | 40.0 / 37.0 ps | 36.9 / 36.7 ps |
-| port registers from the mean, SS (sign-off, bar 30 ps) | 13.7 ps | 17.3 ps |
-| clock pins over 60 ps at TT (own clock report; sign-off clock slew) | 0; 34.7 ps | 0; 35.9 ps |
+| mean clock arrival, SS / TT / FF (sign-off clocks) | 292.1 / 228.0 / 193.9 ps | 214.8 / 175.1 / 155.2 ps |
+| register arrivals at SS (own clock report) | 272.3 to 309.3 ps, mean 288.2 | 193.7 to 228.4 ps, mean 213.3 |
+| skew over the clk_core registers, SS (sign-off / own report) | 40.0 / 37.0 ps | 34.2 / 34.7 ps |
+| port registers from the mean, worst corner (sign-off, bar 30 ps) | 13.7 ps | 16.2 ps |
+| clock pins over 60 ps at TT (own clock report; sign-off clock slew) | 0; 34.7 ps | 0; 42.4 ps |
 | clock levels, clk_core | 9 | 6 |
-| clock buffers (clk_core + pclk) | 494 + 7, 119.7 um2 in clk_core | 458 + 7, 118.5 um2 in clk_core |
+| clock buffers (clk_core + pclk) | 494 + 7, 119.7 um2 in clk_core | 458 + 7, 96.1 um2 in clk_core |
 | clock gates | 21 ICGx1, 5.5 um2 | 21 ICGx8DC, 14.7 um2 |
-| clock network power, TT workload | 8.58 mW | 9.44 mW |
-| register power, TT workload | 16.77 mW | 16.81 mW |
-| total power, TT workload | 136.17 mW | 137.07 mW |
-| setup at SS / TT / FF | +98.6 / +151.8 / +177.6 ps | +88.0 / +147.6 / +177.0 ps |
-| hold at SS / TT / FF (6 ps) | +19.6 / +12.9 / +6.8 ps | +19.1 / +12.9 / +7.5 ps |
-| shift mode, setup SS / hold FF | +484.7 / +6.8 ps | +470.9 / +7.5 ps |
-| SLVT share (own threshold count) | 11.6% | 11.3%: 8,144 cells, of them the 486 cells of the two clock trees and gates, the rest on paths that repair sped up |
-| ECO: setup at SS against the base | +98.9 against +98.6 ps | +88.9 against +88.0 ps |
-| ECO: hold at SS / FF (10 ps) | +16.9 / +4.2 ps | +15.1 / +3.5 ps |
-| ECO: instances changed, moved | 16, 2 (0.002%) | 26, 6 (0.007%) |
-| ECO: hold buffers | 2.23% of cell area | 2.39% of cell area |
-| static IR drop, worst rail | 2.16% | 2.16% |
-| routed cell area, die area | 11,117.2, 72,519.4 um2 | 11,147.4, 72,519.4 um2 |
-| wire length | 839,702 um | 828,734 um |
+| clock network power, TT workload | 8.58 mW | 8.40 mW |
+| register power, TT workload | 16.77 mW | 16.82 mW |
+| total power, TT workload | 136.17 mW | 136.04 mW |
+| setup at SS / TT / FF | +98.6 / +151.8 / +177.6 ps | +95.0 / +152.4 / +178.6 ps |
+| hold at SS / TT / FF (6 ps) | +19.6 / +12.9 / +6.8 ps | +17.4 / +12.0 / +7.4 ps |
+| shift mode, setup SS / hold FF | +484.7 / +6.8 ps | +481.5 / +7.4 ps |
+| SLVT share (own threshold count) | 11.6% | 10.4%: 7,468 cells, of them the 486 cells of the two clock trees and gates, the rest on paths that repair sped up |
+| ECO: setup at SS against the base | +98.9 against +98.6 ps | +95.0 ps against +95.0 ps |
+| ECO: hold at SS / TT / FF (10 ps) | +16.9 / +8.9 / +4.2 ps | +13.4 / +8.0 / +3.4 ps |
+| ECO: instances changed, moved | 16, 2 (0.002%) | 21, 4 (0.005%) |
+| ECO: hold buffers | 2.23% of cell area | 2.32% of cell area |
+| static IR drop, VDD / VSS | 2.10% / 2.16% | 2.10% / 2.16% |
+| routed cell area, die area | 11,117.2, 72,519.4 um2 | 11,164.4, 72,519.4 um2 |
+| wire length | 839,702 um | 837,048 um |
 
 The insertion delay falls by a quarter, skew and the edge limit hold, and
-the tree has fewer buffers in less area. The 200 ps aim for the mean arrival
-is missed: three attempts reached 208.5 to 216.1 ps, and the floor that the
-pin on the west edge, the M6 and M7 resistance (the router keeps their wires
-at the layers' own width) and the 60 ps edge set for a balanced tree is about
-205 to 210 ps (`runs/cts-2.rst`). The clock network draws 0.86 mW more than in
-release 1.1, over the aim of less: the region level (0.89 mW) and the larger
-gates (0.17 mW) cost more than the upper levels save.
+the clock network draws 0.18 mW less than in release 1.1, from fewer buffers
+in less area. The 200 ps aim for the mean arrival is missed: three attempts
+reached 208.5 to 216.1 ps, and the floor that the pin on the west edge, the
+M6 and M7 resistance (the router keeps their wires at the layers' own width)
+and the 60 ps edge set for a balanced tree is about 205 to 210 ps
+(`runs/cts-2.rst`). The first rebuilt tree drew 9.44 mW with BUFx12 leaves;
+BUFx8 leaves and the sizing by arrival brought it under release 1.1's figure
+(`runs/cts-3.rst`).
 
 ## Targets and results
 
@@ -193,7 +196,7 @@ report), the integration notes (`doc/integration.rst`) and the release review
 findings F1 to F7 (`doc/design_review.rst`). The figures in the target
 tables come from release-2 unless a row names another run. Since then the
 clock tree, the ECO's timing and the hand-off views' constraints have
-changed; the section above gives their figures at commit 96617bb, and
+changed; the section above gives their figures at commit ecf3ab9, and
 release 1.2 will carry them through a release run.
 
 The RTL is frozen at commit 3315df3 (`runs/rtl_freeze.rst`). The only RTL
@@ -225,8 +228,9 @@ Closed:
   equivalence of the placed netlist, the planted equivalence reports, gate
   cases and scan chain view, and the early sign-off;
 - after release 1.1: the clock tree rebuilt in six levels (insertion from
-  288.2 to 213.4 ps at SS, skew 36.7 ps, 458 clock buffers), the tree of
-  release 1.1 recorded stage by stage, the ECO rebuilt on it, the constraints
+  288.2 to 213.3 ps at SS, skew 34.7 ps, 458 clock buffers in 96.1 um2, clock
+  network 8.40 mW against 8.58), the tree of release 1.1 recorded stage by
+  stage, the ECO rebuilt on it, the constraints
   read after the parasitics in the ECO and the hand-off views (the ECO's timer
   now within 3.4 ps of sign-off on the trigger inputs, from 10.6 ps), and the
   enable registers' clock power analysed.
@@ -242,16 +246,13 @@ Open:
   its 6,040 points, the cones of the units listed under `[[retimed]]`; the own
   equivalence chain proves every point.
 - release 1.2 is not yet released: the rebuilt clock tree and ECO of commit
-  96617bb gave SIGNOFF PASS on both revisions in the whole sign-off with
-  `--record` (signoff-3), and the release run from a clean checkout, with its
+  ecf3ab9 gave SIGNOFF PASS on both revisions in the whole sign-off with
+  `--record` (signoff-4), and the release run from a clean checkout, with its
   hand-off views, is still to be made.
-- the mean clock arrival at SS is 213.4 ps (own clock report; 214.9 ps by
+- the mean clock arrival at SS is 213.3 ps (own clock report; 214.8 ps by
   sign-off), above the 200 ps aim, after three attempts; the floor for a
   balanced tree with this pin, these layers and the 60 ps edge is about 205 to
   210 ps (`runs/cts-2.rst`).
-- the clock network draws 9.44 mW on the workload at TT, 0.86 mW more than
-  release 1.1 and over the aim of less; the region level and the larger gates
-  cost it (`runs/cts-2.rst`).
 - on the trigger outputs the layout tool's timer reads about 30 ps less setup
   than sign-off, since it times an output budget from the reference
   register's early clock arrival; the inputs agree within 3.4 ps
