@@ -238,8 +238,8 @@ lists them).
      - minor
      - The table gives the inverters and buffers of each routed layout, with
        their area, and says why the layout has more inverters.
-     - counts of the final DEFs by ``scripts/cells.py`` (release-1 and
-       release-2 layouts)
+     - counts of the final DEFs by ``scripts/cells.py`` (release-1,
+       release-2 and release-3 layouts)
    * - F9
      - 4,582 of the 13,340 registers are enable registers whose hold muxes
        synthesis folded into their logic, so each takes a clock edge in

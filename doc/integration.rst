@@ -179,12 +179,12 @@ every cell and net.
 IR drop
 -------
 
-The lane's static drop in release-2 is 2.10% of VDD and 2.16% of VSS,
-against 3% per rail, at the typical corner on the workload (136.2 mW, of
-which 107.9 mW in the SRAMs, or about 195 mA at 0.7 V and 4.36 W for 32
+The lane's static drop in release-3 is 2.10% of VDD and 2.16% of VSS,
+against 3% per rail, at the typical corner on the workload (136.0 mW, of
+which 107.9 mW in the SRAMs, or about 194 mA at 0.7 V and 4.35 W for 32
 lanes). Sign-off fed each net as an ideal supply over its ten M8 pin shapes,
 since the sign-off configuration names no other sources. The ECO revision
-leaves power and drop unchanged (release-2).
+leaves power and drop unchanged (release-3).
 
 The top's drop up to the M8 pins adds to the lane's. The top must connect
 every M8 strap of both nets, with V8 cuts wherever its M9 straps cross them,
@@ -254,7 +254,7 @@ chains   clock     flip-flops each  inverts
 15       pclk      95               yes
 =======  ========  ===============  =======
 
-The lengths are those of release-2 (882 to 883 clk_core flip-flops a chain,
+The lengths are those of release-3 (882 to 883 clk_core flip-flops a chain,
 95 pclk). In its stitching report, chains 3, 7, 11 and 14
 hold 882 and the other clk_core chains 883. The order of every chain is in
 the hand-off view ``jam_lane_scan_chains.tsv``, which the ECO keeps. Chain 15
@@ -267,42 +267,45 @@ mean arrival. Both resets must be held released (high) for the whole shift,
 because in test mode the reset synchronizers pass the reset ports straight to
 the reset trees and a moving reset would clear the chains. The clock gates
 take their test enable from ``scan_en``, so gated flip-flops shift too. The
-shift mode was signed off in release-2 (setup +484.7 ps at SS, hold +6.8 ps
-at FF, and in the ECO revision hold +4.2 ps at FF with 10 ps uncertainty),
-with the rule SRAM write data timed as single-cycle paths (hold +20.6 ps at
+shift mode was signed off in release-3 (setup +481.5 ps at SS, hold +7.4 ps
+at FF, and in the ECO revision hold +3.4 ps at FF with 10 ps uncertainty),
+with the rule SRAM write data timed as single-cycle paths (hold +18.6 ps at
 FF), and the own scan shift simulation passed through all 16 chains on the
-placed and routed netlists in release-2. Capture has no timing mode of its
+placed and routed netlists in release-3. Capture has no timing mode of its
 own.
 
 Revisions
 ---------
 
-Two revisions are delivered, both signed off in the release run release-2.
+Two revisions are delivered, both signed off in the release run release-3.
 The ECO revision is the
 production stepping: a script on the base routed layout that raises the hold
 uncertainty to 10 ps at every corner and holds signal nets to 80 ps of
 transition, with clock nets at 100 ps. It keeps ports, logic, clock tree,
 pins, pin order and outline, which sign-off's frozen check confirmed in
-release-2. The abstract is the same for both, while the netlist, parasitics,
+release-3. The abstract is the same for both, while the netlist, parasitics,
 timing views and GDS differ. Production takes the ECO revision, and
 engineering samples may take the base.
 
 ==================================  ==================  ==================
-figure                              base (release-2)    ECO (release-2)
+figure                              base (release-3)    ECO (release-3)
 ==================================  ==================  ==================
 hold uncertainty                    6 ps                10 ps
 signal transition limit             100 ps              80 ps
-setup slack, func SS                +98.6 ps            +98.9 ps
-hold slack, func SS, TT, FF         +19.6, +12.9,       +16.9, +8.9,
-                                    +6.8 ps             +4.2 ps
-instances changed                                       16 (15 resized or
-                                                        swapped, none added)
-instances moved                                         2 (0.002%)
-hold buffer share of cell area                          2.23%, none added
+setup slack, func SS                +95.0 ps            +95.0 ps
+hold slack, func SS, TT, FF         +17.4, +12.0,       +13.4, +8.0,
+                                    +7.4 ps             +3.4 ps
+instances changed                                       21 (15 resized or
+                                                        swapped, 3 slew
+                                                        buffers added)
+instances moved                                         4 (0.005%)
+hold buffer share of cell area                          2.32%, none added
 ==================================  ==================  ==================
 
 Both revisions were signed off in one ``make signoff`` from a clean checkout
-of 5b3a5de (release-2), which also built the hand-off views of each.
+of b8c8553 (release-3), which also built the hand-off views of each.
+Release 1.1 (commit 5b3a5de, release-2) had the tree of the tree builder,
+with a mean arrival of 288.2 ps at SS, and is rebuilt from that commit.
 Release 1.0 (commit 25acf0c, release-1) had a die of 329.130 x 220.860 um and
 is rebuilt from that commit.
 

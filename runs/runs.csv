@@ -38,3 +38,4 @@ cts-3-g,route,84.0,0.0,7.5,,,,,flow (routed; clock report; clock power report),a
 cts-3,route,83.4,0.0,7.3,,,,0.577,flow (routed; clock report; clock power report) and signoff --only power,kept tree at ecf3ab9: as cts-3-g with BUFx16f branch buffers; clock cells 9.47 mW (sign-off clock network 8.40 mW); 213.3 ps; skew 34.7 ps; no clock pin over 60 ps at TT; 458 clock buffers in 96.1 um2
 release-3-a,final,88.0,0.0,7.5,0,0,11147.4,0.577,make signoff SIGNOFF_FLAGS=--release (clean checkout of 67b4a7b),release run of the cts-2 tree: base SIGNOFF PASS (29 passed) and ECO SIGNOFF PASS (30 passed) with the release bars; superseded by the cts-3 tree before release
 signoff-4,final,95.0,0.0,7.4,0,0,11164.4,0.577,signoff (whole run of both revisions with --record),layouts of ecf3ab9 (cts-3 tree): base SIGNOFF PASS (28 passed; clock network 8.40 mW; setup +95.0 ps) and ECO SIGNOFF PASS (29 passed; setup +95.0 ps; hold +3.4 ps at FF with 10 ps); IR 2.16%; figures recorded in runs/signoff.csv
+release-3,final,95.0,0.0,7.4,0,0,11164.4,0.577,make signoff SIGNOFF_FLAGS=--release (clean checkout of b8c8553),release 1.2: base SIGNOFF PASS (29 passed) and ECO SIGNOFF PASS (30 passed) with the release bars; own checks and hand-off views of both; figures equal to signoff-4

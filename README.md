@@ -25,13 +25,16 @@ edge and APB, resets and scan at the south-east. The routed layout is in
 |---|---|---|---|---|---|---|---|
 | 1.0 | 25acf0c | release-1 | SIGNOFF PASS | SIGNOFF PASS | 49,576 | 72,691.7 um2 | 136.6 mW |
 | 1.1 | 5b3a5de | release-2 | SIGNOFF PASS | SIGNOFF PASS | 45,812 | 72,519.4 um2 | 136.2 mW |
+| 1.2 | b8c8553 | release-3 | SIGNOFF PASS | SIGNOFF PASS | 45,812 | 72,519.4 um2 | 136.0 mW |
 
 A release is rebuilt by checking out its commit into a clean tree and running
 `make signoff`. Release 1.1 adds the register polarity step after synthesis,
 which lets a register store its complement where that saves an inverter, and
-times the rule SRAM write data as single-cycle paths in shift mode.
+times the rule SRAM write data as single-cycle paths in shift mode. Release
+1.2 rebuilds the clk_core tree, with a quarter less insertion delay and less
+clock power, and the ECO and hand-off views on it.
 
-## Release 1.2 in preparation: the clock tree rebuilt
+## Release 1.2: the clock tree rebuilt
 
 Since release 1.1 the clk_core tree is the project's own (`flow/clock_tree.tcl`,
 records `runs/cts-2.rst` and `runs/cts-3.rst`): six levels of SLVT cells from a
@@ -42,18 +45,12 @@ region buffers, every upper net kept within about 110 um of its driver for the
 and once the tree is placed the region buffers and the late leaves are sized
 by the estimated arrival of their registers. The ECO script reads its
 constraints after the parasitics and keeps 5 ps of setup above the base
-(`runs/eco-4.rst`). The figures below come from the layouts of commit ecf3ab9
-(flow and ECO rebuilt from it), on which the whole sign-off command ran for
-each revision with `--record` (run signoff-4; the figures it recorded are in
-`runs/signoff.csv`), and the own checks beside it:
+(`runs/eco-4.rst`). The figures below come from the release run release-3
+(`runs/release-3.rst`), from a clean checkout of commit b8c8553, and equal
+those that the whole sign-off of the same layouts recorded beforehand (run
+signoff-4, `runs/signoff.csv`).
 
-    SIGNOFF PASS jam_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS jam_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-The release run of release 1.2 from a clean checkout is still to be made
-(status below).
-
-| figure | release 1.1 (release-2) | this tree (ecf3ab9, signoff-4) |
+| figure | release 1.1 (release-2) | release 1.2 (release-3) |
 |---|---|---|
 | mean clock arrival, SS / TT / FF (sign-off clocks) | 292.1 / 228.0 / 193.9 ps | 214.8 / 175.1 / 155.2 ps |
 | register arrivals at SS (own clock report) | 272.3 to 309.3 ps, mean 288.2 | 193.7 to 228.4 ps, mean 213.3 |
@@ -90,9 +87,9 @@ BUFx8 leaves and the sizing by arrival brought it under release 1.1's figure
 
 ## Targets and results
 
-Release 1.1 is signed off. The release run release-2 (`make signoff
-SIGNOFF_FLAGS=--release`, from a clean checkout of commit 5b3a5de,
-record `runs/release-2.rst`) rebuilt both revisions and gave **SIGNOFF PASS**
+Release 1.2 is signed off. The release run release-3 (`make signoff
+SIGNOFF_FLAGS=--release`, from a clean checkout of commit b8c8553,
+record `runs/release-3.rst`) rebuilt both revisions and gave **SIGNOFF PASS**
 for each, in both modes, func and shift, at SS, TT and FF, with the release
 bars and the project's own checks passing beside each. Each figure names the
 run that made it; `runs/runs.csv` lists the runs, `runs/signoff.csv` holds the
@@ -101,37 +98,37 @@ recorded sign-off figures and `runs/` keeps the records.
     SIGNOFF PASS jam_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS jam_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-| target (specification) | limit | measured | run (release-2 at 5b3a5de) |
+| target (specification) | limit | measured | run (release-3 at b8c8553) |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C, 5% OCV | 888.888 ps | setup slack +98.6 ps | release-2, slack |
-| hold, 6 ps uncertainty | slack >= 0 | +19.6 ps SS, +6.8 ps FF | release-2, slack |
-| shift mode at 10 ns | slack >= 0 | setup +484.7 ps, hold +6.8 ps | release-2, slack |
-| rule SRAM write data in shift, single-cycle | slack >= 0 | hold +20.6 ps at FF | release-2, hand-off timing report |
-| receive and transmit ports | 356 ps | met | release-2, slack and clocks |
-| trigger ports | 578 ps | met | release-2, slack and clocks |
-| APB ports | 2.0 ns | met | release-2, slack |
-| max transition | 100 ps | met | release-2, electrical |
-| clock skew and insertion (SS) | | 37.0 ps over 13,241 registers, 272 to 309 ps | release-2, own clock report |
-| SLVT share | at most 25% | 11.6% | release-2, own threshold check |
-| power on the workload (TT) | | 136.2 mW: SRAMs 107.9, registers 16.8, clock network 8.6, other logic 2.9 (estimate) | release-2, power |
-| static IR drop per rail | 3% | 2.10% VDD, 2.16% VSS (estimate) | release-2, ir |
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 888.888 ps | setup slack +95.0 ps | release-3, slack |
+| hold, 6 ps uncertainty | slack >= 0 | +17.4 ps SS, +7.4 ps FF | release-3, slack |
+| shift mode at 10 ns | slack >= 0 | setup +481.5 ps, hold +7.4 ps | release-3, slack |
+| rule SRAM write data in shift, single-cycle | slack >= 0 | hold +18.6 ps at FF | release-3, hand-off timing report |
+| receive and transmit ports | 356 ps | met | release-3, slack and clocks |
+| trigger ports | 578 ps | met | release-3, slack and clocks |
+| APB ports | 2.0 ns | met | release-3, slack |
+| max transition | 100 ps | met | release-3, electrical |
+| clock skew and insertion (SS) | | 34.7 ps over 13,241 registers, 194 to 228 ps, mean 213.3 ps | release-3, own clock report |
+| SLVT share | at most 25% | 10.4% | release-3, own threshold check |
+| power on the workload (TT) | | 136.0 mW: SRAMs 107.9, registers 16.8, clock network 8.4, other logic 2.9 (estimate) | release-3, power |
+| static IR drop per rail | 3% | 2.10% VDD, 2.16% VSS (estimate) | release-3, ir |
 | latency | at most 56 cycles | 50 | bench `workload` |
 | throughput | 20 bits a cycle | 20.00 | bench `workload` |
-| cells | about 50,000 | 45,387 logic cells (45,812 with buffers and ties); see below | release-2, size |
-| starting utilization, aspect | 52%, 1.5:1 | 52.0%, 324.432 x 216.270 um core | release-2, floorplan check |
-| die area (at most the outline at RTL freeze) | at most 72,700 um2 | 72,519.4 um2 (328.752 x 220.590 um) | release-2, goals |
-| signal layers | M1 to M7 | met | release-2, routing |
-| router violations | none | 0 | release-2, routing |
-| DRC, LVS | clean | pass (DRC on the windows that the command samples) | release-2, drc and lvs |
-| equivalence, synthesized to final netlist | proved | every point proved | release-2, equiv |
-| equivalence, RTL comparison | proved where it can pair registers | 3,294 of its 6,040 points rest on 20,000 random cycles, behind the inverted registers; the row below proves them | release-2, rtl |
-| equivalence, RTL to final netlist | every compare point proved | RTL to synthesis 3,124 of 3,124; synthesis to polarity step 29,812 of 29,812; polarity step to final 29,812 of 29,812 | release-2, own equivalence check |
-| gate-level simulation | every run | 18 of 18 on both netlists | release-2, gatesim |
-| gate-level bench with the SRAM write check | every run | 9 of 9 | release-2, own gate bench |
-| crossings, structure | | pass | release-2 |
-| coverage | 90% of lines and branches | 99.8%, 99.6% | release-2, coverage |
-| mutants | 85% and 70% caught | 27 of 30, 18 of 20 | release-2, mutants |
-| scan chains | 16, balanced within 10% | 882 to 883 core flops a chain, 95 pclk | release-2, own scan shift |
+| cells | about 50,000 | 45,387 logic cells (45,812 with buffers and ties); see below | release-3, size |
+| starting utilization, aspect | 52%, 1.5:1 | 52.0%, 324.432 x 216.270 um core | release-3, floorplan check |
+| die area (at most the outline at RTL freeze) | at most 72,700 um2 | 72,519.4 um2 (328.752 x 220.590 um) | release-3, goals |
+| signal layers | M1 to M7 | met | release-3, routing |
+| router violations | none | 0 | release-3, routing |
+| DRC, LVS | clean | pass (DRC on the windows that the command samples) | release-3, drc and lvs |
+| equivalence, synthesized to final netlist | proved | every point proved | release-3, equiv |
+| equivalence, RTL comparison | proved where it can pair registers | 3,356 of its 4,792 points rest on 20,000 random cycles, behind the inverted registers; the row below proves them | release-3, rtl |
+| equivalence, RTL to final netlist | every compare point proved | RTL to synthesis 3,124 of 3,124; synthesis to polarity step 29,812 of 29,812; polarity step to final 29,812 of 29,812 | release-3, own equivalence check |
+| gate-level simulation | every run | 18 of 18 on both netlists | release-3, gatesim |
+| gate-level bench with the SRAM write check | every run | 9 of 9 | release-3, own gate bench |
+| crossings, structure | | pass | release-3 |
+| coverage | 90% of lines and branches | 99.8%, 99.6% | release-3, coverage |
+| mutants | 85% and 70% caught | 27 of 30, 18 of 20 | release-3, mutants |
+| scan chains | 16, balanced within 10% | 882 to 883 core flops a chain, 95 pclk | release-3, own scan shift |
 
 The specification planned about 50,000 cells, and RULES is at 20, the largest
 count it accepts. The planned figure counted the inverters that restored the
@@ -139,20 +136,20 @@ polarity of the scan flip-flops. The polarity step removes 3,764 of them, so
 the lane now has 45,387 logic cells. Nothing was added or cut to reach a count.
 
 The ECO revision (production stepping, `make eco`, records `runs/eco-1.rst` and
-`runs/eco-3.rst`) is a script on the routed base layout. In the release run release-2 it gave
+`runs/eco-3.rst`, `runs/eco-4.rst`) is a script on the routed base layout. In the release run release-3 it gave
 **SIGNOFF PASS** against its own configuration, which freezes ports, logic,
 clock tree and pins against the base.
 
-| ECO target (specification) | limit | measured | run (release-2 at 5b3a5de) |
+| ECO target (specification) | limit | measured | run (release-3 at b8c8553) |
 |---|---|---|---|
-| hold, 10 ps uncertainty at every corner | slack >= 0 | +16.9 ps SS, +4.2 ps FF | release-2 (ECO), slack |
-| signal-net transition | 80 ps (clock nets 100 ps) | met | release-2 (ECO), electrical |
-| setup at SS | no loss against the base (+98.6 ps) | +98.9 ps | release-2 (ECO), slack |
-| instances moved | at most 2% | 2 (0.002%) | release-2 (ECO), ECO report and frozen |
-| instances changed | reported | 16 (15 resized or swapped, 2 moved, none added) | release-2 (ECO), ECO report |
-| hold buffer area | under 10% of cell area | 2.23% of 11,416 um2 with the taps (none added by the ECO) | release-2 (ECO), ECO report |
-| function, clock tree, macros, pins | frozen | unchanged | release-2 (ECO), frozen, equiv and rtl |
-| equivalence, unchanged RTL to ECO netlist | every compare point proved | 29,812 of 29,812 from the polarity step, after the two proofs above | release-2 (ECO), own equivalence check |
+| hold, 10 ps uncertainty at every corner | slack >= 0 | +13.4 ps SS, +3.4 ps FF | release-3 (ECO), slack |
+| signal-net transition | 80 ps (clock nets 100 ps) | met | release-3 (ECO), electrical |
+| setup at SS | no loss against the base (+95.0 ps) | +95.0 ps | release-3 (ECO), slack |
+| instances moved | at most 2% | 4 (0.005%) | release-3 (ECO), ECO report and frozen |
+| instances changed | reported | 21 (15 resized or swapped, 3 slew buffers added, 4 moved) | release-3 (ECO), ECO report |
+| hold buffer area | under 10% of cell area | 2.32% of 11,464 um2 with the taps (none added by the ECO) | release-3 (ECO), ECO report |
+| function, clock tree, macros, pins | frozen | unchanged | release-3 (ECO), frozen, equiv and rtl |
+| equivalence, unchanged RTL to ECO netlist | every compare point proved | 29,812 of 29,812 from the polarity step, after the two proofs above | release-3 (ECO), own equivalence check |
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and the
 stated SRAM powers, so they are estimates. jam_lane is one flat level, so there
@@ -160,19 +157,20 @@ is no flat timing across a hierarchy to run.
 
 ### Register polarity, before and after
 
-| figure | release 1.0 (release-1) | release 1.1 (release-2) |
-|---|---|---|
-| synthesized cells | 49,576 | 45,812 |
-| inverters in synthesis | 10,281 | 6,517 |
-| synthesized cell area | 7,561.7 um2 | 7,466.9 um2 |
-| routed cell area | 11,257.1 um2 | 11,117.2 um2 |
-| inverters in the routed layout | 10,341 (529.7 um2) | 14,927 (905.8 um2) |
-| buffers in the routed layout | 18,479 (2,530.7 um2) | 17,672 (1,908.0 um2) |
-| die area | 72,691.7 um2 | 72,519.4 um2 |
-| workload power (TT) | 136.59 mW | 136.17 mW |
-| of it SRAMs, registers, clock network, other logic | 107.87, 16.58, 9.08, 3.06 mW | 107.88, 16.77, 8.58, 2.94 mW |
+| figure | release 1.0 (release-1) | release 1.1 (release-2) | release 1.2 (release-3) |
+|---|---|---|---|
+| synthesized cells | 49,576 | 45,812 | 45,812 |
+| inverters in synthesis | 10,281 | 6,517 | 6,517 |
+| synthesized cell area | 7,561.7 um2 | 7,466.9 um2 | 7,466.9 um2 |
+| routed cell area | 11,257.1 um2 | 11,117.2 um2 | 11,164.4 um2 |
+| inverters in the routed layout | 10,341 (529.7 um2) | 14,927 (905.8 um2) | 14,841 (907.2 um2) |
+| buffers in the routed layout | 18,479 (2,530.7 um2) | 17,672 (1,908.0 um2) | 17,737 (1,928.5 um2) |
+| die area | 72,691.7 um2 | 72,519.4 um2 | 72,519.4 um2 |
+| workload power (TT) | 136.59 mW | 136.17 mW | 136.04 mW |
+| of it SRAMs, registers, clock network, other logic | 107.87, 16.58, 9.08, 3.06 mW | 107.88, 16.77, 8.58, 2.94 mW | 107.88, 16.82, 8.40, 2.94 mW |
 
-The inverter counts above the layout rows are those of synthesis. In the
+The inverter counts above the layout rows are those of synthesis. Release 1.2
+has the netlist of release 1.1 and differs only in its layout. In the
 routed layout release 1.1 holds more inverters than release 1.0, because
 placement's repair replaces large slew buffers by pairs of small inverters
 (`runs/polarity-1.rst`), and fewer buffers, with less cell area in both
@@ -188,16 +186,14 @@ layout's repair and clock tree more than by the inverters (`runs/polarity-1.rst`
 
 ## Status
 
-Release 1.1: both revisions signed off in the one release run release-2 from
-commit 5b3a5de, with the hand-off views of each (routed database, GDS,
+Release 1.2: both revisions signed off in the one release run release-3 from
+commit b8c8553, with the hand-off views of each (routed database, GDS,
 netlist, parasitics, abstract, timing views and reports by mode and corner,
 constraints, the scan chain order with each cell's polarity, and the ECO
-report), the integration notes (`doc/integration.rst`) and the release review
-findings F1 to F7 (`doc/design_review.rst`). The figures in the target
-tables come from release-2 unless a row names another run. Since then the
-clock tree, the ECO's timing and the hand-off views' constraints have
-changed; the section above gives their figures at commit ecf3ab9, and
-release 1.2 will carry them through a release run.
+report), the integration notes (`doc/integration.rst`) and the review
+findings F1 to F9 (`doc/design_review.rst`). The figures in the target
+tables come from release-3 unless a row names another run. Later commits
+change only documents and records.
 
 The RTL is frozen at commit 3315df3 (`runs/rtl_freeze.rst`). The only RTL
 change since is the start of the SRAM wrappers' write-data assertions at the
@@ -207,7 +203,7 @@ byte.
 Closed:
 
 - specification, interface description and design review table, with the
-  release findings F1 to F7;
+  release findings F1 to F9;
 - the whole RTL at 20 rules, its reference model and the top-level testbench,
   whose nine runs pass in Verilator, in the four-state simulator, from three
   random starts with the design's assertions on (`make bench-random`), and on
@@ -215,10 +211,10 @@ Closed:
   the macros (`make gate-bench`);
 - synthesis, the register polarity step, floorplan, scan stitching, clock
   tree, routing and GDS;
-- the release run release-2: both revisions in one `make signoff` from a clean
+- the release run release-3: both revisions in one `make signoff` from a clean
   checkout, SIGNOFF PASS for each with the release bars, and the scan shift,
   four-state reset run, equivalence, gate-level bench and other own checks
-  passing beside each;
+  passing beside each (releases 1.0 and 1.1 in release-1 and release-2);
 - equivalence from the RTL to the final netlist of each revision, every
   compare point proved, in `make signoff`, as a chain of three proofs;
 - shift mode times the rule SRAM write data as single-cycle paths (F7);
@@ -227,13 +223,14 @@ Closed:
 - CI: bench, coverage, mutants, the flow through placement with its own checks,
   equivalence of the placed netlist, the planted equivalence reports, gate
   cases and scan chain view, and the early sign-off;
-- after release 1.1: the clock tree rebuilt in six levels (insertion from
-  288.2 to 213.3 ps at SS, skew 34.7 ps, 458 clock buffers in 96.1 um2, clock
-  network 8.40 mW against 8.58), the tree of release 1.1 recorded stage by
-  stage, the ECO rebuilt on it, the constraints
-  read after the parasitics in the ECO and the hand-off views (the ECO's timer
-  now within 3.4 ps of sign-off on the trigger inputs, from 10.6 ps), and the
-  enable registers' clock power analysed.
+- release 1.2: the clock tree rebuilt in six levels (insertion from 288.2 to
+  213.3 ps at SS, skew 34.7 ps, 458 clock buffers in 96.1 um2 against 494 in
+  119.7 um2, clock network 8.40 mW against 8.58), the tree of release 1.1
+  recorded stage by stage, the ECO rebuilt on it, the constraints read after
+  the parasitics in the ECO and the hand-off views (the ECO's timer now within
+  3.4 ps of sign-off on the trigger inputs, from 10.6 ps), the routed layouts'
+  inverter and buffer counts in the polarity table (F8), and the enable
+  registers' clock power analysed (F9).
 
 Open:
 
@@ -242,13 +239,11 @@ Open:
   (4,122), logic away from registers (2,244), and registers whose data input
   would take the inverter (135), and the power it saves is within the layout's
   own variation (first synthesis record, `runs/polarity-1.rst`).
-- the sign-off command's RTL comparison rests on random cycles for 3,294 of
-  its 6,040 points, the cones of the units listed under `[[retimed]]`; the own
-  equivalence chain proves every point.
-- release 1.2 is not yet released: the rebuilt clock tree and ECO of commit
-  ecf3ab9 gave SIGNOFF PASS on both revisions in the whole sign-off with
-  `--record` (signoff-4), and the release run from a clean checkout, with its
-  hand-off views, is still to be made.
+- the sign-off command's RTL comparison rests on random cycles for 3,356 of
+  its 4,792 points, the cones of the units listed under `[[retimed]]`; the own
+  equivalence chain proves every point. On release 1.1's layout it compared
+  more registers (3,294 of 6,040 points on random cycles); the cause of the
+  change, on the same synthesized netlist, was not traced.
 - the mean clock arrival at SS is 213.3 ps (own clock report; 214.8 ps by
   sign-off), above the 200 ps aim, after three attempts; the floor for a
   balanced tree with this pin, these layers and the 60 ps edge is about 205 to
