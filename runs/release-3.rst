@@ -9,9 +9,9 @@ each with the release bars, and beside each the own checks and the hand-off
 views. The base's sign-off took 54 minutes and the ECO revision's 49, and
 with the flow, the own checks and the hand-off views the run took 2 hours
 14 minutes and ended with exit status 0. Its synthesized netlist and both
-final DEFs are identical,
-byte for byte, to those of the working tree that recorded the figures (run
-signoff-4). CI passed on a clean clone of the same commit.
+final DEFs are identical, byte for byte, to those of the working tree that
+recorded the figures (run signoff-4). CI passed on a clean clone of the same
+commit.
 
 The figures moved against release 1.1, so they were recorded beforehand, in
 the whole sign-off of both revisions with ``--record`` on the layouts of the
