@@ -168,6 +168,23 @@ check-floorplan-cases: $(FLOORPLAN_DB)
 	    else echo "pass  floorplan checks fail $$name"; fi; \
 	done
 
+# Each planted fault in tests/cases/tree_*.tcl must stop the clock tree script with the message that its first
+# line expects.
+.PHONY: check-tree-cases
+check-tree-cases: $(PLACE_DB)
+	@mkdir -p $(FLOW_DIR)/cases
+	@for fault in tests/cases/tree_*.tcl; do \
+	    name=$$(basename $$fault .tcl); \
+	    expect=$$(sed -n '1s/^# expect: //p' $$fault); \
+	    printf 'source flow/setup.tcl\nread_db %s\nsource %s\nsource flow/clock_tree.tcl\nif {[catch {build_clock_tree clk_core} message]} {\n    puts "stopped: $$message"\n    exit 1\n}\n' \
+	        $(PLACE_DB) $$fault > $(FLOW_DIR)/cases/$$name.tcl; \
+	    if THREADS=$(THREADS) $(LAYPNR) -exit -log $(FLOW_DIR)/cases/$$name.log $(FLOW_DIR)/cases/$$name.tcl > /dev/null 2>&1; \
+	    then echo "FAIL  clock tree script passes $$name"; exit 1; fi; \
+	    if ! grep -q "stopped: .*$$expect" $(FLOW_DIR)/cases/$$name.log; then \
+	        echo "FAIL  clock tree script stops on $$name, but not with '$$expect'"; exit 1; fi; \
+	    echo "pass  clock tree script stops on $$name"; \
+	done
+
 # hand-off views: abstract, a timing view a corner (each in a session of its own), and the SDC of each mode
 # with the routed tree's port budgets; $(1) the views' folder, $(2) the routed database, $(3) its final folder,
 # $(4) the SDC of each mode by name

@@ -27,8 +27,8 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 # cells the flow can not take
 # Flops are limited to DFFHQN, whose scan twin SDFH the layout swaps in after the floorplan. DFFHQx4 has no
 # scan twin. DFFASRHQN stays allowed for the asynchronous clear of the reset synchronizers alone, which stay
-# off the scan chains.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+# off the scan chains. ICGx1 is the clock gate, which the clock tree resizes.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFL* DHL* DLL*}
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
@@ -47,6 +47,20 @@ set_keep_hierarchy -all -across -min_size 500
 
 read_rtl -top jam_lane -parameter RULES=$::env(RULES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
+
+# register clock gating
+# Every enable of six registers or more gets a clock gate in place of its hold muxes. Smaller gates would
+# clock their registers well ahead of the leaves around them, for little saving. Registers behind the
+# RTL's own gates stay as they are, so that no gate drives another. The APB bridge keeps its pclk registers
+# ungated, and the core-side registers that take the held transfer keep their hold mux, which qualifies the
+# crossing. The transmit output register loads in nearly every cycle and must stay with the port registers
+# around the mean clock arrival, so it keeps its hold mux too.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 6 -not_behind_gates -except {
+    u_transmit/u_tx_gearbox/tx_data
+    u_apb_bridge/transfer u_apb_bridge/issued u_apb_bridge/request u_apb_bridge/toggle u_apb_bridge/apb_prdata
+    u_apb_bridge/hold_write u_apb_bridge/hold_address u_apb_bridge/hold_wdata
+    u_apb_bridge/request_write u_apb_bridge/request_address u_apb_bridge/request_wdata
+}
 
 synthesize -stages $out/stages
 
