@@ -75,30 +75,29 @@ set_output_delay {*}$apb_outside -max [expr {0.4 * $apb_period}] [get_ports {sca
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # asynchronous resets
-# Both resets are asserted asynchronously and released through the two-flop synchronizer of their own
-# domain, so the port is bounded to one core period and carries no hold check.
+# Both resets are asserted asynchronously and released through the two-flop synchronizer of their own domain,
+# so the path to the synchronizer's clear pins is bounded to one core period and carries no hold check.
 set reset_ports [get_ports {rst_core_n preset_n}]
-set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-set_input_delay -clock pclk 0 [get_ports preset_n]
-set_max_delay $core_period -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set reset_clears [all_registers -async_pins]
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $reset_clears
+set_false_path -hold -from $reset_ports -to $reset_clears
 
-# A reset port reaches the outputs only through the test mode bypass of its synchronizer, which test_mode holds
-# off here. The gates that merge the bypass with the synchronized reset keep that arc for the timer.
-set_false_path -from $reset_ports -to [all_outputs]
+# The merging gates of each synchronizer's test mode bypass keep the arc from the port for the timer, although
+# test_mode holds the bypass off here. Those paths are timed as inputs from the mean clock arrival with no
+# outside delay, which they meet, rather than cut: synthesis leaves the hold mux on every enable that lies on
+# an exception path, and the reset reaches nearly all of them.
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$apb_outside 0 [get_ports preset_n]
 
 # APB bridge crossing
 # The request and acknowledge pass two-flop synchronizers, and the address, write data and read data are held
 # stable while they cross. Every path between the two clocks is bounded to one core period and carries no
-# hold check.
-set core_launch [all_registers -clock clk_core -clock_pins]
-set core_capture [all_registers -clock clk_core -data_pins]
-set apb_launch [all_registers -clock pclk -clock_pins]
-set apb_capture [all_registers -clock pclk -data_pins]
-set_max_delay $core_period -ignore_clock_latency -from $core_launch -to $apb_capture
-set_false_path -hold -from $core_launch -to $apb_capture
-set_max_delay $core_period -ignore_clock_latency -from $apb_launch -to $core_capture
-set_false_path -hold -from $apb_launch -to $core_capture
+# hold check. The bound is set between the clocks rather than from every register, which would leave each
+# enable on an exception path for synthesis.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
 # rule SRAM write data
 # The shared entry bus is set one cycle before the write strobe and held one cycle after it (asserted in the

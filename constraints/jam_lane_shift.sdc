@@ -8,9 +8,10 @@ create_clock -name pclk -period $shift_period [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 6 [all_clocks]
 
-# shift mode holds test mode and scan enable on
+# Shift mode holds test mode on. Scan enable is timed as an input, so that its paths to the scan selects and
+# to the clock gates' test enables are checked, and the capture cycles of stuck-at test are timed at the
+# shift clock as well.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds both resets released while it shifts. In test mode the reset synchronizers pass the reset
 # ports straight to the reset trees, so a moving reset would clear the chains.
@@ -64,14 +65,10 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # The two clocks stay asynchronous in shift mode. The bridge's handshake and held data keep the func mode bound
 # of one core period, and no hold check.
 set crossing_bound 888.888
-set core_launch [all_registers -clock clk_core -clock_pins]
-set core_capture [all_registers -clock clk_core -data_pins]
-set apb_launch [all_registers -clock pclk -clock_pins]
-set apb_capture [all_registers -clock pclk -data_pins]
-set_max_delay $crossing_bound -ignore_clock_latency -from $core_launch -to $apb_capture
-set_false_path -hold -from $core_launch -to $apb_capture
-set_max_delay $crossing_bound -ignore_clock_latency -from $apb_launch -to $core_capture
-set_false_path -hold -from $apb_launch -to $core_capture
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
 # rule SRAM write data
 # No multicycle here: while the chains shift, the write strobe and the entry bus are scan flops that change on
