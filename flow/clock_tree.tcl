@@ -8,6 +8,8 @@
 # upper net reaches further than about 110 um from its driver. The upper nets keep to M6 and M7 at twice the
 # spacing. Most of the tree's power is spent at the leaves, so leaves are BUFx8 and branch buffers BUFx16f,
 # and the cells of the nodes and late leaves are then chosen by the estimated arrival of their registers.
+# The clock gates that synthesis put on register enables stand in place of leaves: a region buffer drives
+# each of them, and each drives its own registers directly.
 
 # sinks and spans in microns
 set tree_leaf_limit 48
@@ -16,9 +18,12 @@ set tree_regions 24
 set tree_region_span 100.0
 set tree_trunks 4
 set tree_branches 16
-set tree_branch_span 70.0
+set tree_branch_span 60.0
 set tree_branch_reach 90.0
 set tree_node_reach 50.0
+set tree_gate_limit 16
+set tree_gate_least 6
+set tree_region_loads 12
 
 # split items {x y weight ...} into count groups of like weight, cutting across the longer span each time
 proc tree_bisect {items count} {
@@ -97,6 +102,55 @@ proc tree_merge_single {groups} {
     return $kept
 }
 
+# groups of fewer than least items join the nearest other group
+proc tree_merge_small {groups least} {
+    set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+    while {[llength $groups] > 1 && [llength [lindex $groups end]] < $least} {
+        set small [lindex $groups end]
+        set groups [lrange $groups 0 end-1]
+        lassign [tree_centre $small] x y
+        set best -1
+        set best_distance 0.0
+        set index 0
+        foreach group $groups {
+            lassign [tree_centre $group] group_x group_y
+            set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lset groups $best [concat [lindex $groups $best] $small]
+        set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+    }
+    return $groups
+}
+
+# groups cut in two while they would give their driver more loads than limit: a register counts as a share of
+# a leaf, an enable gate as one load
+proc tree_split_loads {groups limit} {
+    set result {}
+    foreach group $groups {
+        set registers 0
+        set gates 0
+        foreach item $group {
+            if {[string match ICG* [[[[lindex $item 3] getInst] getMaster] getName]]} {
+                incr gates
+            } else {
+                incr registers
+            }
+        }
+        set loads [expr {$gates + ($registers + $::tree_leaf_limit - 1) / $::tree_leaf_limit}]
+        if {$loads > $limit && [llength $group] > 1} {
+            set result [concat $result [tree_split_loads [tree_bisect $group 2] $limit]]
+        } else {
+            lappend result $group
+        }
+    }
+    return $result
+}
+
 # weighted centre of a group, in microns
 proc tree_centre {items} {
     set x 0.0
@@ -159,37 +213,205 @@ proc tree_leaves {sinks driver_net name} {
     return $leaves
 }
 
+# the net that a chain of buffers and inverters starts from, and the count of inverters on the way
+proc tree_signal_root {net} {
+    set inversions 0
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [list $net $inversions]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match INV* $master]} {
+            set net [[$driver findITerm A] getNet]
+            incr inversions
+        } else {
+            return [list $net $inversions]
+        }
+    }
+}
+
+# No clock gate may stand behind another: every gate's clock comes from a port, through buffers at most.
+proc tree_check_gates {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        lassign [tree_signal_root [[$inst findITerm CLK] getNet]] net inversions
+        if {![llength [$net getBTerms]] || $inversions} {
+            error "clock gate [$inst getName] is clocked from [$net getName], not from a clock port"
+        }
+    }
+}
+
+# A gate passes every edge while the chains shift: its test enable comes from scan_en through buffers and an
+# even count of inverters.
+proc tree_check_test_enable {gate} {
+    set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+    lassign [tree_signal_root [[$gate findITerm SE] getNet]] net inversions
+    if {$net ne $scan_enable || $inversions % 2} {
+        error "clock gate [$gate getName] takes its test enable from another net than scan_en"
+    }
+}
+
+# enable gate cell by its registers, so that its delay stays near a leaf's
+proc tree_gate_cell {registers} {
+    if {$registers <= 4} {
+        return ICGx1_ASAP7_75t_SL
+    } elseif {$registers <= 8} {
+        return ICGx2_ASAP7_75t_SL
+    } elseif {$registers <= 12} {
+        return ICGx4_ASAP7_75t_SL
+    }
+    return ICGx5_ASAP7_75t_SL
+}
+
+# Enable gates with one clock and one enable are pooled and cut again by placement into groups of at most the
+# gate limit within the leaf span, one gate to a group at its registers' centre. Returns items {x y registers
+# clock_pin} for the region cut.
+proc tree_enable_gates {gates port_net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pools [dict create]
+    foreach gate $gates {
+        lassign [tree_signal_root [[$gate findITerm ENA] getNet]] net inversions
+        dict lappend pools "[$net getName] [expr {$inversions % 2}]" $gate
+    }
+    foreach gate $gates {
+        tree_check_test_enable $gate
+    }
+    set items {}
+    set before [llength $gates]
+    dict for {enable pool} $pools {
+        set sinks {}
+        foreach gate $pool {
+            foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                    error "clock gate [$gate getName] drives [[$iterm getInst] getName], which is no register"
+                }
+                lappend sinks [concat [tree_pin_location $iterm] 1 [list $iterm]]
+            }
+        }
+        set count [expr {([llength $sinks] + $::tree_gate_limit - 1) / $::tree_gate_limit}]
+        set groups [tree_split_wide [tree_bisect $sinks $count] $::tree_leaf_span]
+        set groups [tree_merge_small $groups [expr {min($::tree_gate_least, [llength $sinks])}]]
+        foreach item $sinks {
+            [lindex $item 3] disconnect
+        }
+        set first [lindex $pool 0]
+        set name [string map {\\ {} . _ [ _ ] _ $ _} [$first getName]]
+        set index 0
+        foreach group $groups {
+            lassign [tree_centre $group] x y
+            if {$index < [llength $pool]} {
+                set gate [lindex $pool $index]
+            } else {
+                # a clone takes the enable net of the pooled gate nearest to its registers
+                set nearest ""
+                foreach other $pool {
+                    lassign [tree_pin_location [$other findITerm ENA]] other_x other_y
+                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance $other]
+                    }
+                }
+                set source [lindex $nearest 1]
+                set gate [odb::dbInst_create $block [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL] ${name}_clone_$index]
+                [$gate findITerm CLK] connect $port_net
+                [$gate findITerm ENA] connect [[$source findITerm ENA] getNet]
+                [$gate findITerm SE] connect [[$source findITerm SE] getNet]
+                set net [odb::dbNet_create $block ${name}_clone_${index}_net]
+                $net setSigType CLOCK
+                [$gate findITerm GCLK] connect $net
+            }
+            $gate swapMaster [[ord::get_db] findMaster [tree_gate_cell [llength $group]]]
+            set master [$gate getMaster]
+            $gate setLocation [expr {int($x * $dbu - [$master getWidth] / 2)}] \
+                [expr {int($y * $dbu - [$master getHeight] / 2)}]
+            $gate setPlacementStatus PLACED
+            set net [[$gate findITerm GCLK] getNet]
+            foreach item $group {
+                [lindex $item 3] connect $net
+            }
+            lappend items [list $x $y [llength $group] [$gate findITerm CLK]]
+            incr index
+        }
+
+        # pooled gates left without registers go
+        foreach gate [lrange $pool $index end] {
+            set net [[$gate findITerm GCLK] getNet]
+            odb::dbInst_destroy $gate
+            odb::dbNet_destroy $net
+        }
+    }
+    # every gate, clones included, passes every edge while the chains shift
+    foreach item $items {
+        tree_check_test_enable [[lindex $item 3] getInst]
+    }
+    puts [format "enable gates: %d from synthesis, %d enables, %d after the cut" $before [dict size $pools] \
+        [llength $items]]
+    return $items
+}
+
 proc build_clock_tree {port_name} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set port_net [[$block findBTerm $port_name] getNet]
 
-    # sinks on the port net: registers, and clock gates with their own registers
+    # sinks on the port net: registers, the RTL's clock gates with their own registers, and the gates that
+    # synthesis put on register enables
+    tree_check_gates
     set registers {}
     set gates {}
+    set enable_gates {}
     foreach iterm [$port_net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
-        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            lappend gates [$iterm getInst]
-        } else {
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} {
             lappend registers $iterm
+        } elseif {[string match *u_gate.u_icg [$inst getName]]} {
+            lappend gates $inst
+        } else {
+            lappend enable_gates $inst
         }
     }
 
-    # region buffers over the free-running registers
+    # region buffers over the free-running registers and the enable gates, each gate counted by its registers
     set items {}
     foreach iterm $registers {
         lappend items [concat [tree_pin_location $iterm] 1 [list $iterm]]
     }
+    set items [concat $items [tree_enable_gates $enable_gates $port_net]]
     set nodes {}
     set region_nets {}
     set index 0
-    foreach group [tree_split_wide [tree_bisect $items $::tree_regions] $::tree_region_span] {
+    set groups [tree_split_wide [tree_bisect $items $::tree_regions] $::tree_region_span]
+    foreach group [tree_split_loads $groups $::tree_region_loads] {
         set region [tree_cell BUFx16f_ASAP7_75t_SL ${port_name}_region_$index [tree_centre $group]]
-        set sinks [lmap item $group {lindex $item 3}]
-        set leaves [tree_leaves $sinks [[$region findITerm Y] getNet] ${port_name}_region_$index]
-        lappend nodes [concat [tree_centre $leaves] [llength $leaves] [list [$region findITerm A]]]
-        lappend region_nets [[$region findITerm Y] getNet]
+        set region_net [[$region findITerm Y] getNet]
+        set sinks {}
+        set loads {}
+        foreach item $group {
+            set iterm [lindex $item 3]
+            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                $iterm disconnect
+                $iterm connect $region_net
+                lappend loads [lreplace $item 2 2 1]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks]} {
+            set loads [concat $loads [tree_leaves $sinks $region_net ${port_name}_region_$index]]
+        }
+        lappend nodes [concat [tree_centre $loads] [llength $loads] [list [$region findITerm A]]]
+        lappend region_nets $region_net
         incr index
     }
 
@@ -331,7 +553,7 @@ proc tree_sink_arrivals {inst} {
     set arrivals {}
     foreach iterm $loads {
         set load [$iterm getInst]
-        if {[string match BUF* [[$load getMaster] getName]]} {
+        if {[string match BUF* [[$load getMaster] getName]] || [string match ICG* [[$load getMaster] getName]]} {
             set arrivals [concat $arrivals [tree_sink_arrivals $load]]
         } else {
             lappend arrivals [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
@@ -344,63 +566,82 @@ proc tree_mean {values} {
     return [expr {[tcl::mathop::+ 0.0 {*}$values] / max([llength $values], 1)}]
 }
 
-# node and leaf cells by estimated arrival
-# The placement estimate spreads the arrivals about 1.5 times as wide as the routed layout, and the margins
-# are in its picoseconds. A region buffer whose registers are clocked ahead of the mean of all nodes by more
-# than the node margin becomes a BUFx12, one as far behind it a BUFx24. The gates keep their cell. A leaf
-# whose last register is still later than the mean by the leaf margin then becomes a BUFx10, which is as fast
-# as a BUFx12 at these loads and draws less.
+# cells of the tree by arrival on global routes
+# Each level is resized in turn by the arrival of the registers below each cell against the mean of all
+# registers, and timed again before the next: branch and region buffers by the mean of their registers, leaves
+# and enable gates by their earliest and latest register. A cell later than the mean by more than the margin
+# of its level takes the next larger cell, one as far ahead the next smaller. The RTL's gates keep their cell.
+# The global routes are those of the tree as built, so they hold for the resized cells too.
+proc tree_resize {insts mean margin by larger smaller} {
+    set changed 0
+    foreach inst $insts {
+        set arrivals [tree_sink_arrivals $inst]
+        if {$by eq "mean"} {
+            set early [tree_mean $arrivals]
+            set late $early
+        } else {
+            set early [tcl::mathfunc::min {*}$arrivals]
+            set late [tcl::mathfunc::max {*}$arrivals]
+        }
+        set master [[$inst getMaster] getName]
+        if {$late > $mean + $margin && [dict exists $larger $master]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+            incr changed
+        } elseif {$early < $mean - $margin && [dict exists $smaller $master]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+            incr changed
+        }
+    }
+    return $changed
+}
+
 proc balance_clock_tree {port_name node_margin leaf_margin} {
-    estimate_parasitics -placement
     set_propagated_clock [get_clocks $port_name]
     set block [ord::get_db_block]
-
-    set nodes {}
-    set all {}
+    set branches {}
+    set regions {}
+    set leaves {}
+    set gates {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[string match ${port_name}_region_* $name] && ![string match *_leaf_* $name]} {
-            set arrivals [tree_sink_arrivals $inst]
-            lappend nodes [list $inst [tree_mean $arrivals]]
-            set all [concat $all $arrivals]
-        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-            set all [concat $all [tree_sink_arrivals $inst]]
+        set master [[$inst getMaster] getName]
+        if {[string match ${port_name}_branch_* $name]} {
+            lappend branches $inst
+        } elseif {[string match ${port_name}_region_* $name] && ![string match *_leaf_* $name]} {
+            lappend regions $inst
+        } elseif {[string match *_leaf_* $name]} {
+            lappend leaves $inst
+        } elseif {[string match ICG* $master] && ![string match *u_gate.u_icg $name]} {
+            lappend gates $inst
         }
     }
-    set mean [tree_mean $all]
-    foreach item $nodes {
-        lassign $item inst arrival
-        if {$arrival < $mean - $node_margin} {
-            $inst swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-        } elseif {$arrival > $mean + $node_margin} {
-            $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-        } else {
-            continue
-        }
-        puts [format "%s: %.1f ps against a mean of %.1f ps, now %s" [$inst getName] $arrival $mean \
-            [[$inst getMaster] getName]]
-    }
-    detailed_placement
+    set root [$block findInst ${port_name}_root]
 
-    estimate_parasitics -placement
-    set all {}
-    set leaves {}
-    foreach inst [$block getInsts] {
-        if {[string match *_leaf_* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx8_ASAP7_75t_SL"} {
-            set arrivals [tree_sink_arrivals $inst]
-            lappend leaves [list $inst [tcl::mathfunc::max {*}$arrivals]]
-            set all [concat $all $arrivals]
+    # Each level is balanced twice, so that the second pass corrects what the lower levels' first pass moved.
+    set x {_ASAP7_75t_SL}
+    # Branch buffers and the RTL's gates drive long nets and large clock pins, so they are never made smaller
+    # than they were built, which would cost the edge at their loads.
+    set branch_cells [list [list BUFx16f$x BUFx24$x] [list BUFx24$x BUFx16f$x]]
+    set region_cells [list [list BUFx12$x BUFx16f$x BUFx16f$x BUFx24$x] [list BUFx24$x BUFx16f$x BUFx16f$x BUFx12$x]]
+    set leaf_cells [list [list BUFx6f$x BUFx8$x BUFx8$x BUFx10$x BUFx10$x BUFx12$x] \
+        [list BUFx12$x BUFx10$x BUFx10$x BUFx8$x BUFx8$x BUFx6f$x]]
+    set gate_cells [list [list ICGx2$x ICGx4$x ICGx4$x ICGx5$x] [list ICGx5$x ICGx4$x ICGx4$x ICGx2$x]]
+    set steps [list branch $branches $node_margin mean $branch_cells \
+        region $regions $node_margin mean $region_cells \
+        leaf $leaves $leaf_margin range $leaf_cells \
+        "enable gate" $gates $leaf_margin range $gate_cells]
+    foreach round {1 2} {
+        foreach {level insts margin by cells} $steps {
+            estimate_parasitics -global_routing
+            set arrivals [tree_sink_arrivals $root]
+            set mean [tree_mean $arrivals]
+            set changed [tree_resize $insts $mean $margin $by {*}$cells]
+            puts [format "%s, round %d: %d of %d cells resized, sinks %.1f to %.1f ps, mean %.1f ps" $level $round \
+                $changed [llength $insts] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
         }
     }
-    set mean [tree_mean $all]
-    set faster 0
-    foreach item $leaves {
-        lassign $item inst latest
-        if {$latest > $mean + $leaf_margin} {
-            $inst swapMaster [[ord::get_db] findMaster BUFx10_ASAP7_75t_SL]
-            incr faster
-        }
-    }
-    puts [format "%d of %d leaves now BUFx10, mean arrival %.1f ps" $faster [llength $leaves] $mean]
-    detailed_placement
+    estimate_parasitics -global_routing
+    set arrivals [tree_sink_arrivals $root]
+    puts [format "balanced: sinks %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals] [tree_mean $arrivals]]
 }

@@ -39,7 +39,6 @@ foreach inst [$block getInsts] {
 source [file dirname [info script]]/clock_tree.tcl
 lassign [build_clock_tree clk_core] upper_nets region_nets
 detailed_placement
-balance_clock_tree clk_core 6.0 15.0
 clock_tree_synthesis -clk_nets [get_nets -of_objects [get_ports pclk]] -buf_list {BUFx12_ASAP7_75t_SL} \
     -root_buf BUFx12_ASAP7_75t_SL -max_skew 0 -no_inverters
 
@@ -93,6 +92,9 @@ dict for {macro clock} $macro_clocks {
         error "no leaf below [$root getName] for [$macro getName]"
     }
     lassign $nearest distance leaf
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+        error "[$macro getName] would take its clock from [$leaf getName], which is no buffer"
+    }
     set parent [[$leaf findITerm A] getNet]
     set cell BUFx12_ASAP7_75t_SL
     if {[$macro getOrient] eq "MY"} {
@@ -128,6 +130,15 @@ dict for {macro clock} $macro_clocks {
         {*}$location [$parent getName] [$leaf getName] [expr {double($distance) / $dbu}]]
 }
 
+detailed_placement
+
+# balance on global routes
+# The placement estimate reads the tree's upper nets about 1.6 times slower than the routed layout, so the
+# cells are sized on a global route of the whole design with the tree's layers and rules, as routing will
+# take it. The margins are in routed picoseconds.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_iterations 50
+balance_clock_tree clk_core 5.0 8.0
 detailed_placement
 
 # tree cells and nets as built

@@ -23,10 +23,12 @@ foreach inst [$block getInsts] {
 
 # outline
 # The core is 1.5 times as wide as high at 52% utilization, in whole rows and sites. Areas are the cells'
-# footprints, as placement counts them.
+# footprints, as placement counts them. The outline was fixed at RTL freeze from the netlist of that time
+# (7,466.9 um2 of cells), and is kept for later netlists: register clock gating took 260 um2 of hold muxes out.
 set utilization 0.52
 set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set frozen_cell_area 7466.9
+set core_area [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set core_height [expr {0.27 * round(sqrt($core_area / $aspect) / 0.27)}]
 set core_width [expr {0.054 * round($aspect * $core_height / 0.054)}]
 set margin 2.16

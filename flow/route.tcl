@@ -86,3 +86,10 @@ timing_report $out/route.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $out/route_setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $out/route_hold_paths.rpt
 source [file dirname [info script]]/clock_report.tcl
+
+# clock gate enables
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
+report_checks -path_delay max -to $gate_enables -group_path_count 5 -format full_clock_expanded \
+    > $out/gate_enable_paths.rpt
+report_checks -path_delay min -to $gate_enables -group_path_count 5 -format full_clock_expanded \
+    >> $out/gate_enable_paths.rpt

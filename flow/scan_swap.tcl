@@ -38,6 +38,38 @@ foreach flop $flops {
 }
 puts "scan flops: [llength $flops]"
 
+# test enable of the clock gates
+# Synthesis ties the test enable of the gates that it puts on register enables low. Every gate takes scan_en,
+# as the RTL's own gates do, so that it passes every edge while the chains shift.
+set tied {}
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL" && [lsearch -exact $tied $net] < 0} {
+        lappend tied $net
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+}
+foreach net $tied {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            incr loads
+        }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+}
+puts "clock gates moved to scan_en: $gates"
+
 # no plain flop or latch may remain
 # The reset synchronizers' first two stages clear asynchronously and stay off the chains.
 foreach inst [$block getInsts] {
