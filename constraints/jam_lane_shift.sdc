@@ -64,11 +64,18 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # APB bridge crossing
 # The two clocks stay asynchronous in shift mode. The bridge's handshake and held data keep the func mode bound
 # of one core period, and no hold check.
+# The bound is set from the registers of one clock to those of the other, so that scan_en, timed against
+# clk_core, keeps its shift-mode setup and hold checks at the pclk registers' scan selects. Synthesis reads
+# only the functional mode's constraints, which bound the crossing between the clocks.
 set crossing_bound 888.888
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+set core_launch [all_registers -clock clk_core -clock_pins]
+set core_capture [all_registers -clock clk_core -data_pins]
+set apb_launch [all_registers -clock pclk -clock_pins]
+set apb_capture [all_registers -clock pclk -data_pins]
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_launch -to $apb_capture
+set_false_path -hold -from $core_launch -to $apb_capture
+set_max_delay $crossing_bound -ignore_clock_latency -from $apb_launch -to $core_capture
+set_false_path -hold -from $apb_launch -to $core_capture
 
 # rule SRAM write data
 # No multicycle here: while the chains shift, the write strobe and the entry bus are scan flops that change on
