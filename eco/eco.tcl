@@ -43,13 +43,22 @@ proc slew_violators {} {
     return [regexp -all -line {VIOLATED} $text]
 }
 
+# Hold is read and repaired with scan_en free, so that the shift mode's paths from scan_en and into the scan
+# inputs meet the revision's margin as well.
+proc worst_hold {} {
+    unset_case_analysis [get_ports scan_en]
+    set hold [worst_slack min]
+    set_case_analysis 0 [get_ports scan_en]
+    return $hold
+}
+
 # the base as it stands
 set base [dict create]
 foreach inst [$block getInsts] {
     dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set base_setup [worst_slack max]
-set base_hold [worst_slack min]
+set base_hold [worst_hold]
 set base_slew [slew_violators]
 puts $report [format "base setup_ps %s hold_ps %s slew_violators %d instances %d" $base_setup $base_hold $base_slew \
     [dict size $base]]
@@ -121,7 +130,7 @@ set setup_aim [expr {$base_setup + 5.0}]
 set hold_options [expr {[info exists ::eco_hold_options] ? $::eco_hold_options : {}}]
 for {set round 1} {$round <= 4} {incr round} {
     set drivers [slow_drivers]
-    set hold [worst_slack min]
+    set hold [worst_hold]
     set setup [worst_slack max]
     puts $report [format "round %d slow_drivers %d hold_ps %s setup_ps %s" $round [llength $drivers] $hold $setup]
     if {![llength $drivers] && $hold >= 0 && $setup >= $setup_aim} {
@@ -171,7 +180,9 @@ for {set round 1} {$round <= 4} {incr round} {
         repair_timing -setup -setup_margin $setup_aim -sequence {size vt_swap} -skip_cell_moves
     }
     if {$hold < 0} {
+        unset_case_analysis [get_ports scan_en]
         repair_timing -hold -hold_margin 2 {*}$hold_options
+        set_case_analysis 0 [get_ports scan_en]
     }
 
     set changed {}
@@ -267,7 +278,7 @@ dict for {name record} $base {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_sdc $::env(SDC)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-puts $report [format "eco setup_ps %s hold_ps %s slew_violators %d" [worst_slack max] [worst_slack min] [slew_violators]]
+puts $report [format "eco setup_ps %s hold_ps %s slew_violators %d" [worst_slack max] [worst_hold] [slew_violators]]
 puts $report [format "cells_base %d added %d removed %d resized %d moved %d moved_pct %.3f changed %d changed_pct %.3f" \
     $base_cells $added $removed $resized $moved [expr {100.0 * $moved / $base_cells}] [dict size $changed_names] \
     [expr {100.0 * [dict size $changed_names] / $base_cells}]]

@@ -9,7 +9,9 @@
 # spacing. Most of the tree's power is spent at the leaves, so leaves are BUFx8 and branch buffers BUFx16f,
 # and the cells of the nodes and late leaves are then chosen by the estimated arrival of their registers.
 # The clock gates that synthesis put on register enables stand in place of leaves: a region buffer drives
-# each of them, and each drives its own registers directly.
+# each of them, and each drives its own registers directly. A region buffer drives at most ten loads (leaves
+# and gates), a branch buffer at most three, and no leaf takes fewer than eight registers, since small leaves
+# and crowded branch nets were the early and late ends of the spread on the routed layouts.
 
 # sinks and spans in microns
 set tree_leaf_limit 48
@@ -23,7 +25,12 @@ set tree_branch_reach 90.0
 set tree_node_reach 50.0
 set tree_gate_limit 16
 set tree_gate_least 6
-set tree_region_loads 12
+set tree_region_loads 10
+set tree_branch_loads 3
+set tree_leaf_least 8
+set tree_slew_limit 50.0
+set tree_port_window 12.0
+set tree_port_reach 40.0
 
 # split items {x y weight ...} into count groups of like weight, cutting across the longer span each time
 proc tree_bisect {items count} {
@@ -151,6 +158,27 @@ proc tree_split_loads {groups limit} {
     return $result
 }
 
+# groups cut in two by count, whatever their weight, while they hold more than limit items
+proc tree_split_count {groups limit} {
+    set result {}
+    foreach group $groups {
+        if {[llength $group] > $limit} {
+            set original [dict create]
+            foreach item $group {
+                dict set original [lindex $item 3] $item
+            }
+            set halves {}
+            foreach half [tree_bisect [lmap item $group {lreplace $item 2 2 1}] 2] {
+                lappend halves [lmap item $half {dict get $original [lindex $item 3]}]
+            }
+            set result [concat $result [tree_split_count $halves $limit]]
+        } else {
+            lappend result $group
+        }
+    }
+    return $result
+}
+
 # weighted centre of a group, in microns
 proc tree_centre {items} {
     set x 0.0
@@ -196,6 +224,7 @@ proc tree_leaves {sinks driver_net name} {
     }
     set groups [tree_bisect $items [expr {([llength $items] + $::tree_leaf_limit - 1) / $::tree_leaf_limit}]]
     set groups [tree_merge_single [tree_split_wide $groups $::tree_leaf_span]]
+    set groups [tree_merge_small $groups [expr {min($::tree_leaf_least, [llength $items])}]]
     set leaves {}
     set index 0
     foreach group $groups {
@@ -447,6 +476,7 @@ proc build_clock_tree {port_name} {
     set middle_y [expr {double([$core yMin] + [$core yMax]) / 2 / $dbu}]
     set branches {}
     set groups [tree_merge_single [tree_split_wide [tree_bisect $nodes $::tree_branches] $::tree_branch_span]]
+    set groups [tree_merge_single [tree_split_count $groups $::tree_branch_loads]]
     set index 0
     foreach group $groups {
         lassign [tree_centre $group] group_x group_y
@@ -567,6 +597,8 @@ proc tree_mean {values} {
 }
 
 # cells of the tree by arrival on global routes
+# After the balance, a cell whose loads see more than the slew limit at TT takes a larger cell, and port
+# registers far from the mean take their clock from a nearer leaf whose registers arrive closer to it.
 # Each level is resized in turn by the arrival of the registers below each cell against the mean of all
 # registers, and timed again before the next: branch and region buffers by the mean of their registers, leaves
 # and enable gates by their earliest and latest register. A cell later than the mean by more than the margin
@@ -619,9 +651,10 @@ proc balance_clock_tree {port_name node_margin leaf_margin} {
 
     # Each level is balanced twice, so that the second pass corrects what the lower levels' first pass moved.
     set x {_ASAP7_75t_SL}
-    # Branch buffers and the RTL's gates drive long nets and large clock pins, so they are never made smaller
-    # than they were built, which would cost the edge at their loads.
-    set branch_cells [list [list BUFx16f$x BUFx24$x] [list BUFx24$x BUFx16f$x]]
+    # Branch buffers go down to BUFx12 where their registers are early, which slows the near branches instead
+    # of loading the far ones' drivers further; the clock pin step below restores any edge that this costs. The
+    # RTL's gates drive the leaves of their own registers and keep their cell.
+    set branch_cells [list [list BUFx12$x BUFx16f$x BUFx16f$x BUFx24$x] [list BUFx24$x BUFx16f$x BUFx16f$x BUFx12$x]]
     set region_cells [list [list BUFx12$x BUFx16f$x BUFx16f$x BUFx24$x] [list BUFx24$x BUFx16f$x BUFx16f$x BUFx12$x]]
     set leaf_cells [list [list BUFx6f$x BUFx8$x BUFx8$x BUFx10$x BUFx10$x BUFx12$x] \
         [list BUFx12$x BUFx10$x BUFx10$x BUFx8$x BUFx8$x BUFx6f$x]]
@@ -644,4 +677,130 @@ proc balance_clock_tree {port_name node_margin leaf_margin} {
     set arrivals [tree_sink_arrivals $root]
     puts [format "balanced: sinks %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
         [tcl::mathfunc::max {*}$arrivals] [tree_mean $arrivals]]
+
+    # clock pin edges
+    # Sign-off holds every clock pin to 60 ps at the typical corner. A tree cell with a load over the slew
+    # limit on the global routes takes the next larger cell of its level, before any timing aim.
+    set larger [dict create]
+    foreach cells [list [lindex $branch_cells 0] [lindex $region_cells 0] [lindex $leaf_cells 0] [lindex $gate_cells 0]] {
+        dict for {from to} $cells {
+            dict set larger $from $to
+        }
+    }
+    foreach round {1 2} {
+        set changed [tree_slew_repair $port_name $::tree_slew_limit $larger]
+        puts [format "clock pin edges, round %d: %d cells resized" $round $changed]
+        if {!$changed} break
+        estimate_parasitics -global_routing
+    }
+
+    # port registers
+    # Sign-off holds the registers on port paths to 30 ps of the mean arrival. One further than the port
+    # window from it takes its clock from the leaf within the port reach whose registers arrive nearest the
+    # mean, where that brings it nearer.
+    estimate_parasitics -global_routing
+    set moved [tree_port_registers $port_name $::tree_port_window $::tree_port_reach]
+    estimate_parasitics -global_routing
+    set arrivals [tree_sink_arrivals $root]
+    puts [format "port registers: %d moved; sinks %.1f to %.1f ps, mean %.1f ps" $moved \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [tree_mean $arrivals]]
+}
+
+# registers on paths from the data and scan inputs and to the outputs, by instance name, as the own clock
+# report counts them
+proc tree_port_register_names {} {
+    set names [dict create]
+    foreach pin [get_fanout -from [get_ports {rx_data* trig_in* apb_* scan_in*}] -endpoints_only] {
+        dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] && [get_property $pin direction] eq "input"} {
+            dict set names [get_full_name $cell] 1
+        }
+    }
+    return [dict keys $names]
+}
+
+proc tree_port_registers {port_name window reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set root [$block findInst ${port_name}_root]
+    set mean [tree_mean [tree_sink_arrivals $root]]
+
+    # free-running leaves, those on a region buffer, with the mean arrival of their registers
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match ${port_name}_region_*_leaf_* [$inst getName]]} continue
+        set arrivals [tree_sink_arrivals $inst]
+        if {![llength $arrivals]} continue
+        lassign [tree_pin_location [$inst findITerm A]] x y
+        lappend leaves [list $inst $x $y [tree_mean $arrivals]]
+    }
+
+    set moved 0
+    foreach name [tree_port_register_names] {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock [$inst findITerm CLK]
+        set net [$clock getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match ${port_name}_region_*_leaf_* [$driver getName]]} continue
+        set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+        if {abs($arrival - $mean) <= $window} continue
+        lassign [tree_pin_location $clock] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf other leaf_x leaf_y leaf_mean
+            if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
+            if {$best eq "" || abs($leaf_mean - $mean) < abs([lindex $best 1] - $mean)} {
+                set best [list $other $leaf_mean]
+            }
+        }
+        if {$best eq "" || abs([lindex $best 1] - $mean) >= abs($arrival - $mean) - 2.0} {
+            puts [format "port register %s at %+.1f ps from the mean keeps its leaf" $name [expr {$arrival - $mean}]]
+            continue
+        }
+        $clock disconnect
+        $clock connect [[[lindex $best 0] findITerm Y] getNet]
+        puts [format "port register %s at %+.1f ps from the mean moves to %s (registers at %+.1f ps)" $name \
+            [expr {$arrival - $mean}] [[lindex $best 0] getName] [expr {[lindex $best 1] - $mean}]]
+        incr moved
+    }
+    return $moved
+}
+
+# the next larger cell for every tree cell (buffer or enable gate) that drives a clock pin over limit at the
+# typical corner; returns the count of cells changed
+proc tree_slew_repair {port_name limit larger} {
+    set_max_transition -clock_path $limit [get_clocks $port_name]
+    with_output_to_variable slews {report_check_types -max_slew -violators -scenes typical}
+    set_max_transition -clock_path 100 [get_clocks $port_name]
+    set drivers [dict create]
+    foreach {line pin slew} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $slews] {
+        set object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+        if {![llength $object] || ![sta::is_clock $object]} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction == output"]
+        if {![llength $driver]} continue
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]]
+        if {$inst ne "NULL" && ![string match *u_gate.u_icg [$inst getName]]} {
+            dict set drivers $inst 1
+        }
+    }
+    set changed 0
+    foreach inst [dict keys $drivers] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $larger $master]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+            incr changed
+        } else {
+            puts "clock pin edge over $limit ps below [$inst getName], which is the largest cell of its level"
+        }
+    }
+    return $changed
 }

@@ -166,6 +166,10 @@ estimate_parasitics -placement
 # timing repair at every corner
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
+# then the shift mode's paths, with scan_en free (as in the routing stage)
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 {*}[expr {[info exists ::shift_hold_options] ? $::shift_hold_options : {}}]
+set_case_analysis 0 [get_ports scan_en]
 
 # legal placement
 detailed_placement

@@ -43,6 +43,13 @@ repair_design -slew_margin 20
 set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
+# A second hold pass with scan_en free repairs the paths that only the shift mode times: from scan_en to the
+# scan selects and the clock gates' test enables, and along the chains into the scan inputs. It mends only the
+# ends that miss, by the layout tool's setting that the repair hook gives; one that also sized cells on paths
+# that met hold took about 50 ps of setup from the trigger inputs.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 {*}[expr {[info exists ::shift_hold_options] ? $::shift_hold_options : {}}]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 estimate_parasitics -global_routing
