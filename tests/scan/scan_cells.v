@@ -79,3 +79,74 @@ module ICGx8DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
     assign GCLK = CLK & enable;
 endmodule
+
+// the sizes of the clock gates that the clock tree gives the gates from synthesis
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg enable;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable <= ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg enable;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable <= ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg enable;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable <= ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg enable;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable <= ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx6_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg enable;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable <= ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
