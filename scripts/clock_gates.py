@@ -48,6 +48,19 @@ def main():
             else:
                 gated_clocks[pins["GCLK"]] = name
 
+    # a clock net reached through buffers (the leaves of a routed tree) counts as the net that feeds them
+    through = {}
+    for cell, name, pins in cells:
+        if re.match(r"^(BUF|HB)", cell) and "A" in pins and "Y" in pins:
+            through[pins["Y"]] = pins["A"]
+
+    def root(net):
+        seen = 0
+        while net in through and net not in gated_clocks and net not in rtl_clocks and seen < 16:
+            net = through[net]
+            seen += 1
+        return net
+
     table = collections.defaultdict(collections.Counter)
     for cell, name, pins in cells:
         unit = unit_of(name)
@@ -58,7 +71,7 @@ def main():
             table[unit]["rtl gates" if RTL_GATE.search(name) else "enable gates"] += 1
         elif re.match(r"^(DFF|SDF)", cell):
             table[unit]["registers"] += 1
-            clock = pins.get("CLK")
+            clock = root(pins.get("CLK"))
             enable = "$_DFFE_" in name
             if clock in gated_clocks:
                 table[unit]["gated"] += 1
