@@ -121,7 +121,7 @@ ci:
 flow-ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan check-slvt check-cases check-sdc-cases check-floorplan-cases check-equiv-cases \
-	    check-gate-cases check-report-cases
+	    check-gate-cases check-report-cases check-tree-cases
 	$(MAKE) equiv
 	$(MAKE) early
 
