@@ -81,6 +81,19 @@ def main():
         text = set_pin(text, port_buffer, "A", scan_input(flops[position + 1]))
     elif row["fault"] == "enable":
         text = set_pin(text, flop(chain, position), "SE", "1'b0")
+    elif row["fault"] == "gate_enable":
+        # the first flop from the position on whose clock comes from a gate that synthesis put on an enable:
+        # that gate's test enable is held low, so its registers take a shift edge only when their enable is on
+        flops, _, _ = trace_chain(int(chain), netlist, drivers)
+        for index in range(position, len(flops)):
+            clock = netlist.instances[flops[index]][1].get("CLK")
+            gate = drivers.get(clock, (None, None))[0]
+            if gate and netlist.instances[gate][0].startswith("ICG") and "u_gate.u_icg" not in plain(gate):
+                position = index
+                break
+        else:
+            raise SystemExit(f"no gated flop on chain {chain} from position {position}")
+        text = set_pin(text, gate, "SE", "1'b0")
     else:
         raise SystemExit(f"unknown fault {row['fault']}")
 
