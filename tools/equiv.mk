@@ -43,6 +43,12 @@ define equiv_job
 	    if [ $$$$status -ne 0 ]; then echo "equivalence not proved ($(1))"; exit 1; fi
 endef
 
+# A layout's clock gates are not the synthesized netlist's: the clock tree pools, resizes and clones them. The
+# layout jobs therefore read each gate as the enable of its flip-flops (clock_gates: as_enables) and still
+# pair the flip-flops one to one; with the gates as registers, eqcheck found no partner for the 406 gates that
+# the tree merged (INCONCLUSIVE). check-equiv-gate-case holds one gate's enable on in a copy of the final
+# netlist, which the job must find.
+
 # the RTL's black-box list, which every job reads beside its netlists
 $(EQUIV_SYNTH_DIR)/ref.v: $(RTL_FILES) tools/equiv.mk
 	@mkdir -p $(@D)
@@ -79,7 +85,7 @@ $(1)/equiv.ok: $(2) $(EQUIV_SYNTH_DIR)/equiv.ok $(EQUIV_POLARITY_DIR)/equiv.ok $
 	cp $(EQUIV_SYNTH_DIR)/ref.v.boxes $(1)/in/ref.v.boxes
 	$(PYTHON) scripts/drop_output.py --top jam_lane --port scan_out $(SYNTH_NETLIST) $(1)/in/golden.v
 	$(PYTHON) scripts/drop_output.py --top jam_lane --port scan_out $(2) $(1)/in/net.v
-	$(call equiv_job,$(1),registers:~paired)
+	$(call equiv_job,$(1),registers:~paired clock_gates:~as_enables)
 	@cat $(EQUIV_SYNTH_DIR)/summary.txt $(EQUIV_POLARITY_DIR)/summary.txt | grep -h "^compare points"
 	@echo "proved from the RTL through synthesis and the polarity step to $(2)"
 	@touch $$@
@@ -100,3 +106,16 @@ equiv: $(EQUIV_DIR)/equiv.ok
 equiv-final: $(EQUIV_FINAL_DIR)/equiv.ok
 
 equiv-eco: $(EQUIV_ECO_DIR)/equiv.ok
+
+.PHONY: check-equiv-gate-case
+check-equiv-gate-case: $(EQUIV_FINAL_DIR)/equiv.ok
+	rm -rf $(FLOW_DIR)/cases/equiv_gate && mkdir -p $(FLOW_DIR)/cases/equiv_gate/in
+	cp $(EQUIV_FINAL_DIR)/in/golden.v $(EQUIV_FINAL_DIR)/in/ref.v.boxes $(FLOW_DIR)/cases/equiv_gate/in/
+	sed -E '0,/(ICGx[0-9]+_ASAP7_75t_[A-Z]+ \\rule\[7\]\.u_rule\.clockgate\$$_[0-9]+ +\(\.ENA\()[^)]*\)/s//\11'"'"'b1)/' \
+	    $(EQUIV_FINAL_DIR)/in/net.v > $(FLOW_DIR)/cases/equiv_gate/in/net.v
+	if cmp -s $(EQUIV_FINAL_DIR)/in/net.v $(FLOW_DIR)/cases/equiv_gate/in/net.v; then \
+	    echo "FAIL  the planted gate enable changes nothing"; exit 1; fi
+	sed -e 's/^threads: .*/threads: $(THREADS)/' $(EQUIV_FINAL_DIR)/job.yaml > $(FLOW_DIR)/cases/equiv_gate/job.yaml
+	status=0; (cd $$(realpath $(FLOW_DIR)/cases/equiv_gate) && $(EQCHECK) --config job.yaml > run.log 2>&1) || status=$$?; \
+	    if [ $$status -eq 1 ]; then echo "pass  equivalence fails on a clock gate held open"; \
+	    else echo "FAIL  equivalence gives exit $$status on a clock gate held open"; exit 1; fi
