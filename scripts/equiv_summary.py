@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import sys
+
+GATE_NAME = re.compile(r"(clockgate[$_]_\d+(_clone_\d+)?|u_gate\.u_icg)$")
 
 
 def main():
@@ -19,9 +22,20 @@ def main():
         comparable = comparison["compare_points_comparable"]
         compared = comparison["compare_points_compared"]
         golden = points[0]
-        open_points = sum(design["open"] + design["broken"] + design["one_sided"] for design in points)
         differences = comparison["differences_found"]
         assumptions = report["assumes"]
+        # With clock_gates: as_enables the checker reads each library clock gate as the enable of its flip-flops,
+        # and the gates' own pins stay one-sided. Those count as proved only where each design's one-sided
+        # points are exactly its opened gates, and every opened name that the report lists is a clock gate.
+        gate_points = [0 for _ in points]
+        if any(assumption.startswith("clock_gates: as_enables") for assumption in assumptions):
+            opened_count = report["opened_count"]
+            names_are_gates = all(GATE_NAME.search(name) for names in report["opened"] for name in names)
+            for index, design in enumerate(points):
+                if names_are_gates and design["one_sided"] == opened_count[index]:
+                    gate_points[index] = opened_count[index]
+        open_points = sum(design["open"] + design["broken"] + design["one_sided"] for design in points) \
+            - sum(gate_points)
     except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"equivalence report unreadable: {error!r}")
         return 1
@@ -30,6 +44,9 @@ def main():
     print(f"compare points {comparable} ({golden['top_outputs']} outputs, {golden['other']} macro pins, "
           f"{golden['sequential_inputs']} register inputs), compared {compared}, open or one-sided {open_points}, "
           f"differences {differences}")
+    if any(gate_points):
+        print(f"clock gates read as enables, one-sided: {gate_points[0]} in the first design, {gate_points[1]} in the "
+              f"second")
     for assumption in assumptions:
         print(f"assumes {assumption}")
     proved = (verdict == "EQUIVALENT" and arguments.status == 0 and report.get("exit_code") == 0
