@@ -34,7 +34,8 @@ signoff-eco: $(SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS)
 
 # the targets that the sign-off command does not measure, on the routed layout
 .PHONY: own-checks own-checks-eco check-slvt-final check-slvt-eco clock-report clock-power
-own-checks: scan-shift reset-x check-slvt-final check-floorplan clock-report equiv-final build/gate/base/gate_bench.ok
+own-checks: scan-shift reset-x check-slvt-final check-floorplan clock-report equiv-final check-equiv-gate-case \
+    build/gate/base/gate_bench.ok
 
 # the ECO changes no logic, clock tree or pins, which sign-off's frozen check holds; its share of SLVT cells,
 # of hold buffers and of changed instances is checked on the revised layout
