@@ -66,9 +66,9 @@ reason = "the APB reset is asserted asynchronously and released through its two-
 
 [[crossing]]
 scheme = "other"
-from = ["preset_n", "rst_core_n"]
+from = ["preset_n"]
 modes = ["func"]
-reason = "the reset ports reach other flip-flops only through the test-mode bypass of their synchronizers, which test_mode holds off in the functional mode"
+reason = "the APB reset reaches other flip-flops only through the test-mode bypass of its synchronizer, which test_mode holds off in the functional mode; rst_core_n, which the constraints time as an input of clk_core, reaches only clk_core flip-flops"
 
 [[crossing]]
 scheme = "synchroniser"
