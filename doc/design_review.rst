@@ -5,8 +5,11 @@ The plan was reviewed against the requirements alone, before any design work,
 for faults in ordinary operation, at limits, errors and mode changes, and in
 the budgets. Each finding was worked through as a concrete case. A second set
 of cases came from a later reading of the plan (S1 to S5), a third from the
-review of release 1.0 (F1 to F7), and a fourth from that of release 1.1 (F8
-and F9). The table keeps the
+review of release 1.0 (F1 to F7), a fourth from that of release 1.1 (F8
+and F9), a fifth from that of release 1.2 (F10 and F11), and a sixth from the
+plan of register clock gating for release 1.3 (G1 to G12), which one reviewer
+who had no part in it worked through with the specification, and two more
+from a sign-off run on an early layout of that plan (G13 and G14). The table keeps the
 failing case, its severity, the fix, and the test or run that covers it. Bench
 runs are those of the top-level testbench (the jam_lane verification plan
 lists them).
@@ -250,3 +253,163 @@ lists them).
        the saving of clock gates in their place are measured and priced, as
        the basis for a later RTL change.
      - ``make enable-activity`` (run enable-gating-1)
+   * - F10
+     - The integration notes said that power and drop take the SRAM powers
+       stated by the specification, but sign-off adds each stated power to
+       the macro's own Liberty power, so the 22 SRAMs came to 107.88 mW at
+       TT on the workload against 38.0 mW stated.
+     - minor
+     - The integration notes and the README say what the SRAM figure holds,
+       with both parts, and that the IR-drop figure carries both too, so it
+       reads high by the macros' Liberty share.
+     - the integration notes, section What rests on estimates; sign-off
+       power and IR figures of the release run
+   * - F11
+     - The router's timer reads about 30 ps less setup on the trigger
+       outputs than sign-off, so the flow's repair works on paths that
+       sign-off passes with margin, at a cost that was not known.
+     - minor
+     - The cells and SLVT share that the flow's repair spends in the
+       ``trig_out`` cones are counted on the routed layout.
+     - ``scripts/cone_cells.py`` on the final DEF and netlist (release 1.3
+       record)
+   * - G1
+     - Gates sized by register count stand in for leaves but are far
+       slower: an ICGx2 on 32 registers takes about 100 ps at SS against
+       about 37 ps for a BUFx8 leaf, which breaks skew and moves the mean. A
+       gate moved up to a region node instead clocks about 64 ps ahead of
+       its registers, and its enable loses about 80 ps of the +95 ps slack.
+     - serious
+     - Each new gate stands in place of a leaf, fed by a region buffer and
+       driving its own registers: at most 16 within 60 um, ICGx2 to ICGx5
+       by their count, cloned where the registers lie apart. The gates are
+       balanced with the leaves on a global route.
+     - own clock report at SS, TT and FF (``make clock-report``); the
+       worst gate-enable paths at every corner (``gate_enable_paths.rpt``
+       of the routing stage, sign-off slack)
+   * - G2
+     - A new gate on a group that an existing gate clocks (the rule units'
+       count registers on ``pipe_clk``) stands one cell level behind that
+       gate's leaves, about 37 ps late.
+     - serious
+     - Synthesis gates no register behind the RTL's own gates, and the tree
+       script stops on a gate whose clock comes from another gate.
+     - the tree script's stop, seen to fail on a planted gate behind a gate;
+       own clock report skew
+   * - G3
+     - Gating the bridge's pclk registers on the stock pclk tree left the
+       ungated APB port registers 50 to 60 ps ahead of the pclk mean, past
+       the 30 ps bar, for about 0.02 mW.
+     - serious
+     - The pclk registers stay ungated.
+     - sign-off clocks check on pclk; own clock report, pclk port registers
+   * - G4
+     - Both modes held ``scan_en`` constant, so its paths to every gate's
+       test enable and every scan select were timed in no mode.
+     - minor
+     - Shift mode times ``scan_en`` as an input at 40% of 10 ns, with
+       ``test_mode`` and the resets still held, which also times stuck-at
+       capture at the shift clock. At-speed capture stays open.
+     - sign-off slack in shift at SS and FF
+   * - G5
+     - The plan gave a new gate's enable the gate delay less time than a
+       register path, but the latch's enable setup (about 37 ps for ICGx2 to
+       ICGx5, about 60 ps for the DC cells) is larger than a flip-flop's
+       (about 19 ps). A late gate resized to a DC cell would lose about 96
+       ps, more than the worst slack of release 1.2.
+     - minor
+     - The enable budget is the gate delay plus the difference in setup.
+       Enable gates are never resized to the DC cells (ICGx5 at most).
+     - ``gate_enable_paths.rpt`` of the routing stage; sign-off setup at SS
+   * - G6
+     - Small gates run early: three registers on an ICGx2 take 23 ps at SS
+       against 45 ps for a BUFx8 leaf of 48, which breaks skew in an early
+       region and takes 12.5 ps from hold at FF.
+     - serious
+     - Enables of fewer than six registers keep their hold muxes, the tree
+       cuts no gate below six registers, and the balancing step resizes
+       early gates and leaves down as well as late ones up. Hold is repaired
+       after the tree.
+     - own clock report skew at every corner; hold at FF in the routing
+       stage and in sign-off
+   * - G7
+     - ``tx_data`` loads in every cycle of operation, so its gate would save
+       nothing and move these port registers 10 to 20 ps earlier.
+     - serious
+     - The transmit output register keeps its hold mux.
+     - own clock report, port registers at SS; sign-off port budgets and
+       skew at port registers
+   * - G8
+     - With gates in place of leaves, an SRAM clock buffer fed from the
+       nearest leaf could hang on a gate and clock the SRAM only when that
+       gate's enable is on.
+     - serious
+     - The SRAM feed is searched through buffers alone, and the clock tree
+       stage stops if the chosen leaf is not a buffer.
+     - the clock tree stage's stop; the gate-level testbench and the
+       equivalence chain on the final netlists
+   * - G9
+     - A gate that the tree script makes by cloning would keep its test
+       enable low, so its registers would miss shift edges and break their
+       chain, which equivalence with ``scan_en`` at 0 cannot see.
+     - serious
+     - A clone takes the test enable of the gate it comes from, and the
+       tree script stops unless every gate's test enable comes from
+       ``scan_en`` through buffers and an even count of inverters.
+     - the tree script's stop; scan shift simulation through all 16 chains
+       on both final netlists
+   * - G10
+     - The plan's saving of 5.3 mW in the registers exceeds what the 3,606
+       gated registers draw at the release 1.2 average (4.55 mW), and each
+       gate adds about 1.8 uW, so registers and clock network would come to
+       20.1 to 21.7 mW against the 20.0 mW aim.
+     - minor
+     - The aims stand. The saving is measured in sign-off power on the
+       workload and, where the aims are missed, listed with what limits it.
+     - sign-off power at TT on the workload (release 1.3 record)
+   * - G11
+     - The specification said that every gate enable includes its domain's
+       reset, which does not hold for the new gates on registers without a
+       reset.
+     - minor
+     - The specification states it for the RTL's gates and for gates on
+       registers with a reset, whose enable synthesis takes with the reset.
+     - the specification, section Clocks, resets and modes
+   * - G12
+     - The plan timed the reset ports from the mean clock arrival without
+       naming the clock. Timed against clk_core, ``preset_n`` would fall
+       under the 888.9 ps bound between the clocks on its path to
+       ``apb_pready`` and miss by more than 1.1 ns.
+     - minor
+     - ``rst_core_n`` is timed from the clk_core mean arrival and
+       ``preset_n`` from the pclk mean arrival, each with its reason in the
+       constraints.
+     - functional-mode timing of the reset ports at SS and FF (sign-off
+       slack)
+   * - G13
+     - With ``scan_en`` timed in shift mode and the crossing bounded
+       between the two clocks, ``scan_en``, an input timed against
+       clk_core, fell under the 888.9 ps bound on its way to the scan
+       selects of the 95 pclk registers and missed setup by 3.86 ns at SS
+       (a sign-off slack run on an early layout of this plan).
+     - serious
+     - Shift mode bounds the crossing from the registers of one clock to
+       those of the other, as release 1.2 did, so ``scan_en`` keeps its
+       setup and hold checks at the pclk registers. The functional mode,
+       which synthesis reads, keeps the bound between the clocks.
+     - sign-off slack in shift at SS, TT and FF
+   * - G14
+     - The flow held ``scan_en`` at 0 in its repairs, so the new shift-mode
+       hold checks from ``scan_en`` to the scan selects of late registers
+       were never repaired: hold missed by up to 12.0 ps on seven selects at
+       FF and by 5.5 ps on two at TT (the same sign-off run).
+     - serious
+     - The clock tree, routing and ECO stages read and repair hold with
+       ``scan_en`` free, which also repairs the shift paths into the scan
+       inputs.
+     - sign-off hold in shift at TT and FF, base and ECO revision
+
+The reviewer also worked through hold into the gates' latches at FF, each
+reset alone in mid-traffic with an access in the first cycle after it, the
+four-state start, the APB crossing, the reset ports timed as inputs and
+``scan_en`` in shift mode, and found no fault in them.

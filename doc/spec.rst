@@ -434,12 +434,18 @@ two-stage reset synchronizer in its own domain. Flip-flops use a synchronous
 reset from a pipelined reset tree, because ASAP7 scan flip-flops have no
 asynchronous reset. Only control state is reset.
 
-========  =========  =======  =================================
-mode      test_mode  scan_en  clocks
-========  =========  =======  =================================
-func      0          0        1.125 GHz and 250 MHz
-shift     1          1        both 100 MHz
-========  =========  =======  =================================
+========  =========  ===============  =================================
+mode      test_mode  scan_en          clocks
+========  =========  ===============  =================================
+func      0          0                1.125 GHz and 250 MHz
+shift     1          1 to shift,      both 100 MHz
+                     0 to capture
+========  =========  ===============  =================================
+
+Shift mode times ``scan_en`` as an input at 40% of the shift period, so its
+paths to the scan selects and to the clock gates' test enables are checked,
+and so are the capture cycles of stuck-at test at the shift clock. Capture at
+the functional clock (at-speed test) is not timed.
 
 Full scan has 16 chains: chains 0 to 14 hold the clk_core flip-flops, balanced
 within 10%, and chain 15 the pclk flip-flops. The scan flip-flops have only an
@@ -447,11 +453,27 @@ inverted output, so every cell inverts the shifted bit. A register may store
 its complement (the polarity step after synthesis chooses it where that saves
 an inverter), and then holds the inverse of its RTL value and takes the
 complement of its reset value. The scan chain order in the hand-off gives each
-cell's polarity. Clock gates are integrated clock
-gating cells with the test enable from ``scan_en``. They gate each rule's match
-and sequence pipeline while the rule is disabled, and the insert path while no
-insert runs. Every gate enable includes its domain's reset. In test mode the
-reset synchronizers pass the reset ports directly.
+cell's polarity.
+
+Clock gates are integrated clock gating cells (a latch on the enable and an
+AND), each with its test enable from ``scan_en``, so every gate passes every
+edge while the chains shift. Two kinds stand in the tree. The RTL's 21 gates
+stop each rule's match and sequence pipeline while the rule is disabled, and
+the insert path while no insert runs; their enables include the core reset.
+Synthesis puts a gate on each register enable of six registers or more in place
+of the registers' hold multiplexers: 674 gates on 3,510 registers of clk_core.
+A gated register with a synchronous reset takes its gate's clock whenever the
+reset is asserted, since synthesis forms the enable from the load condition
+and the reset together; a gated register without a reset keeps its value
+through a reset, as it did behind its hold multiplexer. No gate stands behind
+another: the 480 enable registers on an RTL gate's clock keep their hold
+multiplexers. So do 592 others: 121 in enable sets of fewer than six, 328
+that launch the rule SRAMs' write data on its two-cycle path (the entry bus
+and each rule's pending entry, which synthesis leaves as they are), the 20 bits
+of the transmit output register, which loads in nearly every cycle and stays
+near the mean clock arrival with the other port registers, and the 143 enable
+registers of the APB bridge, the core-side ones of the crossing and every pclk
+one. In test mode the reset synchronizers pass the reset ports directly.
 
 Clock tree
 ~~~~~~~~~~
@@ -460,38 +482,66 @@ Clock tree
 the flow's own script from the placement. A root buffer beside the west pin
 drives four trunk buffers halfway to the middle of the core, and these drive
 the centre buffers at the middle. Each centre buffer drives two or three
-branch buffers, each branch buffer drives region buffers and clock gates, and
-these drive the leaf buffers of up to 48 registers. Regions and leaves are cut
-from the placement into groups of equal size, no wider than 100 um and 60 um.
-A clock pin must see an edge of at most 60 ps at the typical corner, and one
-buffer drives at most about 110 um of M6 or M7 within it, so every upper net
-is kept to about 100 um from its driver. The middle of the core lies 164 um
-from the pin and the furthest regions about 220 um beyond it, which sets the
-two trunk levels and the branch level. A branch buffer stands where the longer
-of its two halves (from the middle, and on to its furthest node) is shortest,
-and at least 90 um from the middle, so that near groups are reached over
-about as much wire as far ones and the tree needs no delay cells to balance.
-The upper nets run on M6 and M7 at twice the spacing. The 21 clock gates are
-nodes of the tree at the level of the region buffers, each an ICGx8DC that
-drives the four to seven leaves of its own registers. Each SRAM clock pin has
-a buffer of its own beside the pin, fed from the net of the nearest leaf, so
-the SRAMs are clocked with the registers around them.
+branch buffers, each branch buffer drives at most three region buffers and
+RTL clock gates, and each region buffer drives at most ten loads: leaf
+buffers of 8 to 48 registers and the clock gates that synthesis put on
+register enables. Regions and leaves are cut from the placement into groups
+of equal size, no wider than 100 um and 60 um. A clock pin must see an edge of
+at most 60 ps at the typical corner, and one buffer drives at most about
+110 um of M6 or M7 within it, so every upper net is kept to about 100 um from
+its driver. The middle of the core lies 164 um from the pin and the furthest
+regions about 220 um beyond it, which sets the two trunk levels and the branch
+level. A branch buffer stands where the longer of its two halves (from the
+middle, and on to its furthest node) is shortest, and at least 90 um from the
+middle, so that near groups are reached over about as much wire as far ones.
+The upper nets run on M6 and M7 at twice the spacing.
 
-The root, trunk and centre buffers are BUFx24 and the branch buffers
-BUFx16f. Most of the tree's power is drawn at the leaves, so the leaves are
-BUFx8. Once the tree is placed, the flow times it on the placement estimate
-and sizes two levels by the arrival of their registers: a region buffer
-whose registers are clocked more than 6 ps (estimated) ahead of the mean of
-all nodes is a BUFx12, one as far behind it a BUFx24 and the others
-BUFx16f, and a leaf whose last register is still 15 ps late is a BUFx10.
+The 21 RTL clock gates are nodes at the level of the region buffers, each an
+ICGx8DC that drives the four to seven leaves of its own registers. The gates
+from synthesis stand in place of leaves. The tree script pools them by enable
+and cuts each pool's registers again by placement into groups of 6 to 16
+within 60 um, one gate to a group at its registers' centre, so that a gate is
+cloned where its registers lie apart: 674 gates from synthesis on 133 enables
+became 268. A gate drives its registers directly and is an ICGx2 for up to
+eight, an ICGx4 for up to twelve and an ICGx5 above; the DC cells, whose
+latch needs about 60 ps of enable setup against about 37 ps, are not used.
+The script stops on a gate clocked from another gate, a gate that drives
+anything but registers, and a gate whose test enable does not come from
+``scan_en``. Each SRAM clock pin has a buffer of its own beside the pin, fed
+from the net of the nearest leaf buffer, so the SRAMs are clocked with the
+registers around them.
 
-The tree holds the registers within 40 ps of each other at SS and the port
-registers within 30 ps of the mean arrival, which the port budgets count
-from. Its insertion delay, about 213 ps at SS, lies near the floor that the
-pin position, the M6 and M7 resistance and the 60 ps edge allow with a
-balanced tree, about 205 to 210 ps. The clock network draws about 8.4 mW at
-TT on the workload. pclk, with 95 registers beside the APB pins, has a
-three-level tree of its own.
+The root, trunk and centre buffers are BUFx24 and the leaves BUFx8 as built.
+Once the SRAM branches hang on the tree, the whole design is routed globally
+and the tree is timed on those routes. Twice over, the branch and region
+buffers (BUFx12 to BUFx24) are sized by the mean arrival of their registers
+against the mean of all registers, with 5 ps of margin, and the leaves
+(BUFx6f to BUFx12) and the gates from synthesis (ICGx2 to ICGx5) by their
+earliest and latest register, with 8 ps. A cell whose loads then see more
+than 50 ps at TT takes the next larger cell, and a register on a port path
+more than 12 ps from the mean takes its clock from the leaf within 40 um
+whose registers arrive nearest the mean, where that brings it nearer.
+
+The tree aims to hold every clk_core register within 40 ps of every other at
+SS, and the port registers within 30 ps of the mean arrival, which the port
+budgets count from. Its insertion delay, about 216 ps at SS, lies near the
+floor that the pin position, the M6 and M7 resistance and the 60 ps edge allow
+with a balanced tree, about 205 to 210 ps. pclk, with 95 registers beside the
+APB pins, has a three-level tree of its own, and its registers are not gated.
+
+Power
+~~~~~
+
+Most of the lane's power is drawn by the SRAMs, and most of the rest by the
+registers' clock pins and the clock tree, which switch in every cycle. Clock
+gating stops the clock of registers that do not load: the RTL's gates stop
+the rule pipelines and the insert path while idle, and the gates from
+synthesis stop the enable registers in the cycles without a load, about 97%
+of the cycles on the workload. Release 1.3 aims at 20.0 mW for registers
+and clock network together and 131.0 mW in all, at TT on the workload as the
+sign-off power check measures it. That figure takes each SRAM's stated power
+(1.8 mW for a rule SRAM, 1.0 mW for the template SRAM and the slip FIFO) on
+top of the macro's own Liberty power, which the kit's views give.
 
 Crossing
 ~~~~~~~~

@@ -352,6 +352,42 @@ reports a change. In both cases one ``wd_in`` bit is joined to the macro's
 the registers run at the first write to the macro, and only the template case
 also fails the bench.
 
+Clock gates on the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 puts a clock gate from synthesis on each register enable of six
+registers or more, so the layout netlists behave as the RTL only if every gate
+opens in each cycle in which one of its registers loads. The RTL and the
+testbench are unchanged, and these runs check the gated netlists:
+
+- The equivalence chain proves every compare point from the RTL to the
+  synthesized netlist with the gates in it (synthesis's hints for the gates),
+  from there to the polarity step's netlist, and on to the final netlist of
+  each revision, whose gates the clock tree has resized and cloned
+  (``make equiv``, ``equiv-final``, ``equiv-eco``). Sign-off's equiv and rtl
+  checks prove the gates as enables as well.
+- Sign-off's gate-level check runs every bench run on the synthesized and on
+  the final netlist, and ``make gate-bench`` runs them again in the four-state
+  simulator on the final netlists of both revisions with the SRAM write-data
+  checker bound.
+- The scan shift simulation (``make scan-shift``) shifts a pattern through
+  all 16 chains of the placed and the routed netlist with ``scan_en`` high, so
+  every gated register must take every shift edge through its gate's test
+  enable. Among its planted faults, one holds low the test enable of the gate
+  of a flop on chain 5, and the shift then fails on chains 4 and 5, whose
+  registers that gate clocks.
+- The four-state reset run (``make reset-x``) starts the routed netlist from
+  unknown state, with the gates' latches unknown too.
+- The clock tree script stops on a gate clocked by another gate, a gate that
+  drives anything but registers, and a gate whose test enable is not
+  ``scan_en`` through buffers and an even count of inverters. ``make
+  check-tree-cases`` plants each of these in a copy of the placed layout and
+  passes only if the script stops with the expected message (four cases, in
+  CI).
+- Shift mode times ``scan_en`` to every scan select and every gate's test
+  enable at 10 ns, and the capture cycles of stuck-at test at the same clock.
+  Capture at the functional clock is not timed.
+
 Mutants
 ~~~~~~~
 
@@ -532,4 +568,6 @@ What is not checked
   wait states of a transfer.
 - The counters beyond the counts a run reaches.
 - The test-mode bypass of the reset synchronizers, and the scan chains, which
-  the layout stitches.
+  the layout stitches (the scan shift simulation checks them on the netlists).
+- Capture at the functional clock with ``scan_en`` low and ``test_mode`` high
+  (at-speed test).
