@@ -294,8 +294,8 @@ lists them).
      - serious
      - Synthesis gates no register behind the RTL's own gates, and the tree
        script stops on a gate whose clock comes from another gate.
-     - the tree script's stop, seen to fail on a planted gate behind a gate;
-       own clock report skew
+     - the tree script's stop, seen to fail on a planted gate behind a gate
+       (``make check-tree-cases``, in CI); own clock report skew
    * - G3
      - Gating the bridge's pclk registers on the stock pclk tree left the
        ungated APB port registers 50 to 60 ps ahead of the pclk mean, past
@@ -346,8 +346,9 @@ lists them).
      - serious
      - The SRAM feed is searched through buffers alone, and the clock tree
        stage stops if the chosen leaf is not a buffer.
-     - the clock tree stage's stop; the gate-level testbench and the
-       equivalence chain on the final netlists
+     - the clock tree stage's stop (not yet seen to fail on a planted
+       case); the gate-level testbench and the equivalence chain on the
+       final netlists
    * - G9
      - A gate that the tree script makes by cloning would keep its test
        enable low, so its registers would miss shift edges and break their
@@ -356,8 +357,10 @@ lists them).
      - A clone takes the test enable of the gate it comes from, and the
        tree script stops unless every gate's test enable comes from
        ``scan_en`` through buffers and an even count of inverters.
-     - the tree script's stop; scan shift simulation through all 16 chains
-       on both final netlists
+     - the tree script's stop, seen to fail on an open and an inverted test
+       enable (``make check-tree-cases``); scan shift simulation through all
+       16 chains on the routed netlist, and its planted fault of a gate's
+       test enable held low
    * - G10
      - The plan's saving of 5.3 mW in the registers exceeds what the 3,606
        gated registers draw at the release 1.2 average (4.55 mW), and each

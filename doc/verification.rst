@@ -571,3 +571,9 @@ What is not checked
   the layout stitches (the scan shift simulation checks them on the netlists).
 - Capture at the functional clock with ``scan_en`` low and ``test_mode`` high
   (at-speed test).
+- The clock tree stage's stop on an SRAM clock buffer that would hang on a
+  gate has not been seen to fail on a planted case; the tree script's other
+  stops have (``make check-tree-cases``).
+- The scan shift simulation runs on the base revision's netlists; the ECO
+  revision keeps the chains, which sign-off's frozen check holds, and is not
+  shifted.
