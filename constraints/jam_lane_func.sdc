@@ -82,10 +82,24 @@ set reset_clears [all_registers -async_pins]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $reset_clears
 set_false_path -hold -from $reset_ports -to $reset_clears
 
+# preset_n reaches apb_pready only through the test mode bypass of its synchronizer (apb_pready is held low
+# while the APB side is in reset), which test_mode holds off here. The gates that merge the bypass with the
+# synchronized reset keep that arc for the timer, so the path is cut, as in release 1.2, and on that path alone:
+# synthesis leaves the hold mux on every enable that an exception from a reset port reaches, and with the cut
+# from both resets to every output it took 330 gates instead of 674. A bound of one core period would count the
+# output's 2 ns budget against it and could not be met.
+set_false_path -from [get_ports preset_n] -to [get_ports apb_pready]
+
+# For the same reason preset_n also reaches the D pins of the pclk registers, whose synchronous reset the
+# synchronizer drives; it is bounded there like at the clear pins. Those registers keep their hold muxes in any
+# case, and rst_core_n, whose bypass test_mode blocks for the timer, reaches only its clear pins.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports preset_n] -to [all_registers -clock pclk -data_pins]
+set_false_path -hold -from [get_ports preset_n] -to [all_registers -clock pclk -data_pins]
+
 # The merging gates of each synchronizer's test mode bypass keep the arc from the port for the timer, although
-# test_mode holds the bypass off here. Those paths are timed as inputs from the mean clock arrival with no
-# outside delay, which they meet, rather than cut: synthesis leaves the hold mux on every enable that lies on
-# an exception path, and the reset reaches nearly all of them.
+# test_mode holds the bypass off here. The paths from there to registers are timed as inputs from the mean
+# clock arrival with no outside delay, which they meet, rather than cut: synthesis leaves the hold mux on every
+# enable that lies on an exception path, and the reset reaches nearly all of them.
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$apb_outside 0 [get_ports preset_n]
 

@@ -9,7 +9,7 @@ review of release 1.0 (F1 to F7), a fourth from that of release 1.1 (F8
 and F9), a fifth from that of release 1.2 (F10 and F11), and a sixth from the
 plan of register clock gating for release 1.3 (G1 to G12), which one reviewer
 who had no part in it worked through with the specification, and two more
-from a sign-off run on an early layout of that plan (G13 and G14). The table keeps the
+from sign-off runs on early layouts of that plan (G13 to G15). The table keeps the
 failing case, its severity, the fix, and the test or run that covers it. Bench
 runs are those of the top-level testbench (the jam_lane verification plan
 lists them).
@@ -411,6 +411,20 @@ lists them).
        ``scan_en`` free, which also repairs the shift paths into the scan
        inputs.
      - sign-off hold in shift at TT and FF, base and ECO revision
+   * - G15
+     - Timed as an input from the pclk mean arrival, ``preset_n`` reaches
+       ``apb_pready`` through the merging gates of its synchronizer's test
+       mode bypass, and sign-off's constraints check failed it for an input
+       delay that no port budget gives (the early sign-off of CI). Bounding
+       that path to one core period instead counted the output's 2 ns budget
+       against the bound and missed setup by 1.3 ns in the layout.
+     - serious
+     - The path from ``preset_n`` to ``apb_pready`` is cut, as in release
+       1.2, on that path alone, since a cut from both resets to every output
+       cost synthesis 344 of its 674 gates. ``test_mode``, held at 0 in the
+       functional mode, keeps the bypass off.
+     - early sign-off in CI (sdc check); sign-off sdc, exceptions and slack
+       checks of the release 1.3 record
 
 The reviewer also worked through hold into the gates' latches at FF, each
 reset alone in mid-traffic with an access in the first cycle after it, the
