@@ -35,7 +35,8 @@ sdc = ["constraints/jam_lane_shift.sdc"]
 [[retimed]]
 registers = ["rule*.u_rule.*", "u_descrambler.*", "u_insert.*", "u_merge.*", "u_regs.*", "u_rs_decoder.*",
              "u_rx_gearbox.*", "u_trigger.*", "u_unpack.*", "u_transmit.u_packer.*", "u_transmit.u_scrambler.*",
-             "u_transmit.u_slip_fifo.*", "u_transmit.u_tx_gearbox.*"]
+             "u_transmit.u_slip_fifo.*", "u_transmit.u_tx_gearbox.*", "u_transmit.u_rs_encoder.*",
+             "u_transmit.u_crc_update.*"]
 reason = "units with registers that store their complement (build/flow/synth/polarity.tsv lists them); proved by the own equivalence check"
 
 [[inserted]]
