@@ -270,7 +270,14 @@ lists them).
        sign-off passes with margin, at a cost that was not known.
      - minor
      - The cells and SLVT share that the flow's repair spends in the
-       ``trig_out`` cones are counted on the routed layout.
+       ``trig_out`` cones are counted on the routed layout. Synthesis puts
+       no cell between the eight launching registers (LVT) and the pins.
+       The release-3 layout has 10 buffers there (3 LVT, 6 RVT, 1 SLVT) and
+       that of b469f6d 9 (1 LVT, 7 RVT, 1 SLVT), eight of them the port
+       buffers that the flow puts on every output; the repair moved the
+       launching registers to RVT but one (LVT in release-3, SLVT in
+       b469f6d). The pessimism thus costs one or two buffers and at most two
+       SLVT cells.
      - ``scripts/cone_cells.py`` on the final DEF and netlist (release 1.3
        record)
    * - G1

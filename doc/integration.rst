@@ -95,34 +95,44 @@ their preferred direction.
 The clock
 ---------
 
-The tree runs from the ``clk_core`` pin in six levels of SLVT buffers, with the
-21 clock gates as nodes at the fifth (specification, section Clock tree). It
-is built for equal arrival at all registers, and its insertion delay is about
-a quarter of the period. The figures come from the own clock report on the
-routed layout of this release (run cts-3; the release record repeats them on
-the release run's layout), and the ECO revision keeps the tree. Insertion and
-skew are taken over the 13,241 clk_core registers. The mean arrival is the
-one at which the port budgets count. The port register farthest from it
-stands at the offset given, which sign-off holds to 30 ps.
+The tree runs from the ``clk_core`` pin in six levels of SLVT cells, with the
+21 RTL clock gates as nodes at the fifth and the 270 clock gates that synthesis
+put on register enables in place of leaves at the sixth (specification,
+section Clock tree). It is built for equal arrival at all registers, and its
+insertion delay is about a quarter of the period. The figures come from the
+own clock report on the routed layout of commit b469f6d (release 1.3 record),
+and the ECO revision keeps the tree. Insertion and skew are taken over the
+13,241 clk_core registers, gated ones included. The mean arrival is the one at
+which the port budgets count. The port register farthest from it stands at
+the offset given, which the own report holds to 30 ps (sign-off to 5% of the
+period, 44.4 ps).
 
 ======  ==============  =========  ============  ===========  ============
 corner  insertion (ps)  skew (ps)  mean arrival  worst port   pclk mean
                                    (ps)          register     arrival (ps)
 ======  ==============  =========  ============  ===========  ============
-SS      193.7 to 228.4  34.7       213.3         +13.3 ps     101.2
-TT      158.1 to 189.3  31.3       173.5         +15.0 ps     78.9
-FF      140.1 to 170.3  30.2       153.6         +16.4 ps     66.9
+SS      197.7 to 240.3  42.6       215.8         +22.0 ps     102.8
+TT      158.7 to 200.7  42.0       175.9         +23.9 ps     79.0
+FF      139.0 to 182.2  43.2       156.1         +25.8 ps     66.1
 ======  ==============  =========  ============  ===========  ============
 
-Release 1.1 had a tree of nine levels with a mean arrival of 288.2 ps at SS
-(224.3 ps at TT, 190.4 ps at FF).
+Release 1.2 had 193.7 to 228.4 ps at SS (skew 34.7 ps, mean 213.3 ps), and
+release 1.1 a tree of nine levels with a mean arrival of 288.2 ps. The skew
+aim of 40 ps at SS is missed by 2.6 ps in this release (open list).
+
+A clock gate stops its registers' clock in the cycles in which none of them
+loads. Every gate passes every edge while ``scan_en`` is high, and the gates
+on registers with a synchronous reset pass the edges of a reset. The top needs
+no clock gating of its own for the lane, and must not gate ``clk_core`` ahead
+of the lane's pin while the lane is out of reset, since the SRAM clock
+buffers and the free-running registers hang on the same tree.
 
 The port budgets count from the mean arrival, not from the ``clk_core``
 pin. The top must therefore balance each lane's ``clk_core`` pin as a sink
-whose insertion delay is the mean arrival of the corner (213.3 ps at SS
+whose insertion delay is the mean arrival of the corner (215.8 ps at SS
 on the 888.888 ps period), so that the lane's registers are clocked together
 with the SerDes and with the other lanes. A SerDes clocked when the clock
-reaches the lane's pin would change its data about 213 ps before the lane's
+reaches the lane's pin would change its data about 216 ps before the lane's
 registers sample it, while the lane assumes a minimum input delay of 0.
 
 For the trigger matrix the two budgets of 578 ps meet in one cycle. At SS a
@@ -136,7 +146,7 @@ since both minimum delays are 0. All lanes have the same tree, so the top
 balances the 32 ``clk_core`` pins, at every corner, within a skew that it
 spends from the 294.1 ps. The two lanes of a matrix path share no part of
 their trees, so the 5% derates on them are not credited back: at SS they take
-about 21 ps of the 294.1 ps (10% of the 213.3 ps mean arrival), against about
+about 22 ps of the 294.1 ps (10% of the 215.8 ps mean arrival), against about
 29 ps with the tree of release 1.1. The timing views carry the insertion
 delay and the lane's slack in their arcs, so a top-level timer sees these
 paths whole.
@@ -168,29 +178,38 @@ APB inputs                       pclk      2.0 ns in     4.0 ns in
 ===============================  ========  ============  ============  =====
 
 The scan ports take 40% of their clock's period in both modes. In the
-functional mode ``scan_en`` and ``test_mode`` are held at 0, and in the shift
-mode both clocks run at 10 ns. The reset ports are asserted asynchronously
-and released through the two-flop synchronizer of their domain, so each
-is bounded to one clk_core period (888.888 ps) to its synchronizer and has no
-hold check. Setup uncertainty is 27 ps and hold uncertainty 6 ps in the base
+functional mode ``scan_en`` and ``test_mode`` are held at 0. In the shift mode
+both clocks run at 10 ns, ``test_mode`` and the resets are held, and
+``scan_en`` is timed as an input against clk_core, to the scan selects and the
+clock gates' test enables of both domains; that also times stuck-at capture
+at the shift clock. The reset ports are asserted asynchronously and released
+through the two-flop synchronizer of their domain, so each is bounded to one
+clk_core period (888.888 ps) at the synchronizer's clear pins, with no hold
+check there. Their other arcs, through the test-mode bypass that
+``test_mode`` holds off, are timed as inputs from their own clock's mean
+arrival with no outside delay. Setup uncertainty is 27 ps and hold uncertainty 6 ps in the base
 revision and 10 ps in the ECO revision, with 5% derates early and late on
 every cell and net.
 
 IR drop
 -------
 
-The lane's static drop in release-3 is 2.10% of VDD and 2.16% of VSS,
-against 3% per rail, at the typical corner on the workload (136.0 mW, of
-which 107.9 mW in the SRAMs, or about 194 mA at 0.7 V and 4.35 W for 32
-lanes). Sign-off fed each net as an ideal supply over its ten M8 pin shapes,
+The lane's static drop on the release 1.3 layout (run signoff-5) is 2.11% of
+VDD and 2.16% of VSS, against 3% per rail, at the typical corner on the
+workload (131.1 mW, of which 107.9 mW in the SRAMs, 69.9 mW of it from their
+Liberty views and 38.0 mW stated; about 187 mA at 0.7 V and 4.20 W for 32
+lanes). The worst point lies at the slip FIFO SRAM. Release-3 gave 2.10% and
+2.16% at 136.0 mW. Sign-off fed each net as an ideal supply over its ten M8 pin shapes,
 since the sign-off configuration names no other sources. The ECO revision
-leaves power and drop unchanged (release-3).
+leaves power and drop unchanged (release-3; for release 1.3 see the ECO
+figures of run signoff-5).
 
 The top's drop up to the M8 pins adds to the lane's. The top must connect
 every M8 strap of both nets, with V8 cuts wherever its M9 straps cross them,
 so that the straps stay close to the ideal supply that sign-off assumed.
-Where the chip holds 3% per rail in all, the top may drop at most 0.90% on
-VDD and 0.84% on VSS up to the lane's pins (6.3 mV and 5.9 mV at 0.7 V). The
+Where the chip holds 3% per rail in all, the top may drop at most 0.89% on
+VDD and 0.84% on VSS up to the lane's pins (6.2 mV and 5.9 mV at 0.7 V; on
+release-3's figures 0.90% and 0.84%). The
 figures rest on estimates (section What rests on estimates), and glitch power
 is left out because the activity comes from a run without cell delays.
 
@@ -254,8 +273,9 @@ chains   clock     flip-flops each  inverts
 15       pclk      95               yes
 =======  ========  ===============  =======
 
-The lengths are those of release-3 (882 to 883 clk_core flip-flops a chain,
-95 pclk). In its stitching report, chains 3, 7, 11 and 14
+The lengths are those of release-3 and of the release 1.3 layouts alike
+(882 to 883 clk_core flip-flops a chain, 95 pclk); the 3,510 registers behind
+the clock gates from synthesis stay on their chains. In its stitching report, chains 3, 7, 11 and 14
 hold 882 and the other clk_core chains 883. The order of every chain is in
 the hand-off view ``jam_lane_scan_chains.tsv``, which the ECO keeps. Chain 15
 is shifted by ``pclk`` and must stay on that clock, because the two clocks are
@@ -265,14 +285,17 @@ During shift ``test_mode`` and ``scan_en`` are high, both clocks run at
 100 MHz (10 ns), and each scan port has 40% of the period (4.0 ns) from the
 mean arrival. Both resets must be held released (high) for the whole shift,
 because in test mode the reset synchronizers pass the reset ports straight to
-the reset trees and a moving reset would clear the chains. The clock gates
-take their test enable from ``scan_en``, so gated flip-flops shift too. The
-shift mode was signed off in release-3 (setup +481.5 ps at SS, hold +7.4 ps
-at FF, and in the ECO revision hold +3.4 ps at FF with 10 ps uncertainty),
-with the rule SRAM write data timed as single-cycle paths (hold +18.6 ps at
-FF), and the own scan shift simulation passed through all 16 chains on the
-placed and routed netlists in release-3. Capture has no timing mode of its
-own.
+the reset trees and a moving reset would clear the chains. Every clock gate,
+the RTL's 21 and the 270 from synthesis, takes its test enable from
+``scan_en``, so gated flip-flops shift too; ``scan_en`` must therefore be high
+for every shift edge, and it is timed in shift mode to every scan select and
+gate test enable (4.0 ns budget, both domains). The shift mode's capture
+cycles at 10 ns, with ``scan_en`` low, are timed by the same mode; capture at
+the functional clock is not. On the release 1.3 layouts sign-off gave shift
+setup +509.4 ps at SS and hold +7.0 ps at FF in the base (run signoff-5), and
+the own scan shift simulation passed through all 16 chains on the placed and
+routed base netlists, with its planted faults (a gate's test enable held low
+among them) caught.
 
 Revisions
 ---------
@@ -369,8 +392,16 @@ What rests on estimates
 
 The kit's SRAM views are typical only, so timing derates them by 10% at
 every corner, which makes the read 240 ps and the setup and hold 55 ps.
-Power and drop take the SRAM powers stated by the specification: 1.8 mW for
-each rule SRAM and 1.0 mW each for the template SRAM and the slip FIFO.
-Timing through the SRAMs, the power figure and the IR drop figures are
-therefore estimates, in both revisions, and the timing views and reports
-carry the same derates.
+The SRAM figure of the power check holds two parts: the power that each
+macro's own Liberty view gives on the workload's activity, and on top of it
+the power that the specification states for each SRAM (1.8 mW for each rule
+SRAM and 1.0 mW each for the template SRAM and the slip FIFO, 38.0 mW for the
+22), which the sign-off configuration adds to every instance. In release-3
+the 22 SRAMs came to 107.88 mW: 69.88 mW from Liberty and 38.0 mW stated. If
+the stated powers are meant as the macros' whole power, the figure counts
+them twice and reads high by the Liberty part. The IR-drop figure is computed
+at the same power, so it carries both parts too; the SRAMs drew 79% of the
+lane's power in release-3, so on that reading the drop would be
+correspondingly lower. Timing through the SRAMs, the power figure and the IR drop
+figures are therefore estimates, in both revisions, and the timing views and
+reports carry the same derates.

@@ -502,7 +502,7 @@ from synthesis stand in place of leaves. The tree script pools them by enable
 and cuts each pool's registers again by placement into groups of 6 to 16
 within 60 um, one gate to a group at its registers' centre, so that a gate is
 cloned where its registers lie apart: 674 gates from synthesis on 133 enables
-became 268. A gate drives its registers directly and is an ICGx2 for up to
+became 270. A gate drives its registers directly and is an ICGx2 for up to
 eight, an ICGx4 for up to twelve and an ICGx5 above; the DC cells, whose
 latch needs about 60 ps of enable setup against about 37 ps, are not used.
 The script stops on a gate clocked from another gate, a gate that drives

@@ -51,13 +51,13 @@ u_apb_bridge    512       477       4       175        6          3         33  
 u_block_lock    15        15        0       12         0          0         0            12
 u_descrambler   700       586       1       58         10         4         58           0
 u_insert        1,480     1,271     14      415        15         6         81           14 + 320
-u_regs          3,160     2,676     20      573        82         29        437          136
+u_regs          3,160     2,676     20      573        82         30        437          136
 u_rs_decoder    4,311     4,364     5       147        27         11        147          0
 u_rx_gearbox    921       660       14      285        56         28        280          5
-u_transmit      7,616     7,051     12      395        70         24        374          21
+u_transmit      7,616     7,051     12      395        70         25        374          21
 u_unpack        1,530     1,487     2       42         8          3         40           2
 others          2,284     2,282     0       0          0          0         0            0
-total           45,834    42,465    212     4,582      674        268       3,510        592 + 480
+total           45,834    42,465    212     4,582      674        270       3,510        592 + 480
 ==============  ========  ========  ======  =========  =========  ========  ===========  ==========
 
 The second figure of the last column counts the enable registers behind an
@@ -68,15 +68,15 @@ path (``u_regs.stage`` and each rule's pending entry), which synthesis leaves
 as they are, the 20 bits of ``tx_data``, and the bridge's 143. Synthesis's
 674 gates take their enables from 133 nets (several gates often share one
 enable net, through buffers and inverters of even count); the tree pooled the
-gates of each net and cut them into 268 gates of 6 to 16 registers.
+gates of each net and cut them into 270 gates of 6 to 16 registers.
 
 The synthesized standard cells fall from 45,812 to 42,443 (7,466.9 to
 7,197.1 um2): logic cells from 25,509 to 21,868 (3,226.8 to 2,807.7 um2),
 buffers from 407 to 257, inverters from 6,517 to 6,265, and 674 gates come in
 (176.9 um2). The hold muxes that the gates replace give back 3,641 logic cells
 and 419.1 um2, against the 600.4 um2 that enable-gating-1 estimated; on the
-routed layout the gates take 93.8 um2 with the RTL's 21 (run cts-4 for the
-tree).
+routed layout of commit b469f6d the 291 gates, the RTL's 21 among them, take
+95.2 um2 (run cts-4 for the tree).
 
 Not checked here: the power saving, which the release 1.3 record gives from
 sign-off's power check beside release 1.2's.

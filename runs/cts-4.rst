@@ -65,6 +65,8 @@ Q2      kept, with two loads a branch at most                 216.4   48.3    +2
 Q3      kept, with the edge step at 45 ps                     216.1   42.2    +21.1     1          +38.6   +5.66
 kept    P4, with a second hold pass (scan_en free, only       216.2   42.2    +21.3     1          +45.6   +6.21
         ends that miss)
+final   kept tree, after the constraints' reset exceptions    215.8   42.6    +22.0     0          +49.9   +7.15
+        were settled (commit b469f6d)
 ======  ====================================================  ======  ======  ========  =========  ======  ======
 
 What the trees showed:
@@ -83,7 +85,7 @@ What the trees showed:
   the centre buffers made the far ends later, and skew rose.
 - On tree 4 the RTL gates of rules 0 and 1 hung on a branch net of five loads
   and saw 64.4 ps at TT; the branch cap removed that. The one pin left over
-  60 ps at TT on trees 6a to the kept one is the clock input of the ICGx5
+  60 ps at TT on trees 6a to the kept one was the clock input of the ICGx5
   ``rule[4].u_rule.clockgate$_13``. On tree 7c it stood 45 um from its region
   buffer (``clk_core_region_32``, a BUFx24 whose output edge was 20.5 ps), and
   the wire alone took the edge to 62.6 ps. The global route reads that net
@@ -105,37 +107,43 @@ What the trees showed:
 The kept tree
 -------------
 
-The kept tree is the last row, in commit 0110b86 (with the repair hook of
-1e4b59d). On its routed layout (``route/clock_tree.rpt``)::
+The kept tree is in commit 0110b86 (with the repair hook of 1e4b59d). The
+layout of the release 1.3 record is that of commit b469f6d, whose
+constraints differ only in the reset exceptions (review row G15); synthesis
+gave the same netlist byte for byte, and the tree script the same steps,
+with 270 gates after the cut. On that routed layout (``route/clock_tree.rpt``)::
 
     stage drivers cells                                        fanout   sinks  wire_um     output_ps          cell_ps         wire_ps
-    1     1       BUFx24_SL:1                                  4/4/4    0      82          30.9               25.2            12.6
-    2     4       BUFx24_SL:4                                  4/4/5    0      85/86/87    73.8/73.9/74.0     30.4/30.4/30.5  13.3/14.2/15.3
-    3     17      BUFx24_SL:17                                 2/2/3    0      86/105/136  117.4/119.0/120.8  30.5/31.0/31.6  8.3/11.8/15.0
-    4     35      BUFx12_SL:19 BUFx16f_SL:6 BUFx24_SL:10       2/2/3    0      13/51/94    152.8/160.1/167.2  24.2/29.5/32.6  0.9/6.0/14.1
-    5     84      BUFx12_SL:31 BUFx16f_SL:17 BUFx24_SL:15      3/7/13   0      18/59/133   180.8/192.8/208.2  19.8/26.9/32.9  1.5/4.8/19.7
+    1     1       BUFx24_SL:1                                  4/4/4    0      82          30.9               25.3            12.8
+    2     4       BUFx24_SL:4                                  4/4/5    0      83/86/90    74.1/74.2/74.3     30.5/30.5/30.6  13.2/14.8/16.5
+    3     18      BUFx24_SL:18                                 2/2/3    0      75/99/134   117.5/120.2/122.8  30.2/31.2/32.1  7.0/11.1/15.4
+    4     37      BUFx16f_SL:8 BUFx12_SL:19 BUFx24_SL:10       2/2/3    0      15/48/82    152.4/159.9/168.7  24.2/28.6/32.1  0.8/5.5/15.4
+    5     82      BUFx12_SL:34 BUFx16f_SL:12 BUFx24_SL:15      3/7/13   0      18/59/112   177.8/192.4/215.6  19.9/26.9/34.9  1.6/4.7/16.3
                   ICGx8DC_SL:21
-    6     550     ICGx2_SL:141 ICGx4_SL:45 ICGx5_SL:82         1/24/48  13266  3/39/124    212.8/232.0/257.3  19.3/35.0/44.2  0.2/2.4/22.9
-                  BUFx6f_SL:42 BUFx8_SL:126 BUFx10_SL:24
-                  BUFx12_SL:89 BUFx24_SL:1
+    6     555     ICGx2_SL:121 ICGx4_SL:57 ICGx5_SL:92         1/24/48  13266  3/39/132    213.2/231.3/257.6  22.9/34.7/43.9  0.3/2.5/22.1
+                  BUFx6f_SL:51 BUFx8_SL:136 BUFx10_SL:23
+                  BUFx12_SL:73 BUFx16f_SL:1 BUFx24_SL:1
 
-    leaf_nets 550 sinks_per_leaf 1/24/48
-    clock_buffers 402 area_um2 93.87
+    leaf_nets 555 sinks_per_leaf 1/24/48
+    clock_buffers 406 area_um2 93.49
 
-Stage 6 holds the 268 gates from synthesis, the 260 leaf buffers and the 22
-SRAM clock buffers (among the BUFx12). The tree has 402 buffers in 93.87 um2
-against release 1.2's 458 in 96.08 um2, since the gates stand in place of
-leaves.
+Stage 6 holds the 270 gates from synthesis, the leaf buffers and the 22 SRAM
+clock buffers. The tree has 406 buffers in 93.49 um2 against release 1.2's 458
+in 96.08 um2, since the gates stand in place of leaves.
 
-Own clock report on the routed layout of the kept tree::
+Own clock report on that layout::
 
-    slow    clk_core registers 13241 insertion_ps 196.9 to 239.1 skew_ps 42.2
-    slow    clk_core mean_arrival_ps 216.2 port_registers 86 worst_offset_ps +21.3 pass
-    typical clock_pins_over_60ps 1 worst 61.55 {rule[4].u_rule.clockgate$_13/CLK}
+    slow    clk_core registers 13241 insertion_ps 197.7 to 240.3 skew_ps 42.6
+    slow    clk_core mean_arrival_ps 215.8 port_registers 86 worst_offset_ps +22.0 pass
+    typical clk_core registers 13241 insertion_ps 158.7 to 200.7 skew_ps 42.0
+    typical clock_pins_over_60ps 0
+    fast    clk_core registers 13241 insertion_ps 139.0 to 182.2 skew_ps 43.2
 
-Open: skew at SS is 42.2 ps against the aim of 40 ps, and one gate's clock
-input sees 61.6 ps at TT against 60 ps, after the attempts above; what limits
-the skew is the load that the far branches and regions put on the centre
-buffers, which sizing alone cannot undo. Sign-off's clock check, which holds
+Open: skew at SS is 42.6 ps against the aim of 40 ps, after the attempts
+above; what limits it is the load that the far branches and regions put on
+the centre buffers, which sizing alone cannot undo. The one gate clock input
+over 60 ps at TT on the earlier layouts is under it on the final one, by the
+layout's variation rather than by a fix: the edge step still does not see
+that net on the global routes. Sign-off's clock check, which holds
 the registers' clock pins to 60 ps at TT and the port registers to 5% of the
 period, is a separate figure (release record).

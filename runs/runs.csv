@@ -39,3 +39,7 @@ cts-3,route,83.4,0.0,7.3,,,,0.577,flow (routed; clock report; clock power report
 release-3-a,final,88.0,0.0,7.5,0,0,11147.4,0.577,make signoff SIGNOFF_FLAGS=--release (clean checkout of 67b4a7b),release run of the cts-2 tree: base SIGNOFF PASS (29 passed) and ECO SIGNOFF PASS (30 passed) with the release bars; superseded by the cts-3 tree before release
 signoff-4,final,95.0,0.0,7.4,0,0,11164.4,0.577,signoff (whole run of both revisions with --record),layouts of ecf3ab9 (cts-3 tree): base SIGNOFF PASS (28 passed; clock network 8.40 mW; setup +95.0 ps) and ECO SIGNOFF PASS (29 passed; setup +95.0 ps; hold +3.4 ps at FF with 10 ps); IR 2.16%; figures recorded in runs/signoff.csv
 release-3,final,95.0,0.0,7.4,0,0,11164.4,0.577,make signoff SIGNOFF_FLAGS=--release (clean checkout of b8c8553),release 1.2: base SIGNOFF PASS (29 passed) and ECO SIGNOFF PASS (30 passed) with the release bars; own checks and hand-off views of both; figures equal to signoff-4
+synth-2,synth,,,,,,7197.1,,synthesis (results.rpt; cells.py),register clock gating inferred on enables of six or more: 674 gates on 3510 registers; 42443 standard cells after the polarity step (45812 in release 1.2); record clock-gating-1
+cts-4-4,route,33.2,0.0,5.91,,,11189.1,0.573,flow (routed; clock report),first tree with the gates from synthesis as leaves: skew 56.5 ps; mean 215.8 ps; port register +30.1 ps (miss); 7 clock pins over 60 ps at TT; record cts-4
+cts-4-kept,route,45.6,0.0,6.21,,,,,flow (routed; clock report),kept tree at 0110b86 with repair hook 1e4b59d: three loads a branch; ten a region; edge and port register steps; hold repaired twice (scan_en held then free): skew 42.2 ps; mean 216.2 ps; port +21.3 ps; record cts-4
+final-5,route,49.9,0.0,7.15,0,,11106.3,0.572,flow (routed; clock report),layout of b469f6d (reset exceptions settled; same synthesized netlist): skew 42.6 ps; mean 215.8 ps; port +22.0 ps; no clock pin over 60 ps at TT; 270 enable gates; ECO setup +57.98 hold +3.15 (10 ps) moved 6 (0.008%) hold buffers 3.43%

@@ -1,20 +1,20 @@
 name,figure,value
 jam_lane,bench_latency_cycles,50
 jam_lane,bench_line_bits_per_cycle,20
-jam_lane,cell_area_um2,11164.4
+jam_lane,cell_area_um2,10807.3
 jam_lane,core_area_um2,70164.9
 jam_lane,die_area_um2,72519.4
-jam_lane,excepted_endpoints,10635
-jam_lane,exceptions,19
-jam_lane,hold_slack_ns,0.007417
+jam_lane,excepted_endpoints,5615
+jam_lane,exceptions,20
+jam_lane,hold_slack_ns,0.007019
 jam_lane,max_delays_ns,0.888888
 jam_lane,multicycles,3
 jam_lane,period_ns,0.888888
-jam_lane,power_mw,136.041
-jam_lane,setup_slack_ns,0.09504
-jam_lane,synth_cells,45812
-jam_lane,timed_endpoints,59328
-jam_lane,wire_length_um,837048
+jam_lane,power_mw,131.124
+jam_lane,setup_slack_ns,0.057698
+jam_lane,synth_cells,42443
+jam_lane,timed_endpoints,73493
+jam_lane,wire_length_um,812452
 jam_lane_eco,bench_latency_cycles,50
 jam_lane_eco,bench_line_bits_per_cycle,20
 jam_lane_eco,cell_area_um2,11165

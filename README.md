@@ -4,8 +4,8 @@ jam_lane is one lane of a SAS-4 24G packet-mode traffic jammer. It sits in one
 direction of a storage link, receives 20-bit SerDes words at 1.125 GHz, decodes
 the RS(30,26) line code, matches every dword against 20 rule units, edits the
 traffic (replace, delete, insert, CRC recomputation) and sends it on at the same
-rate. It is built flat in ASAP7 with about 46,000 synthesized cells and 22 SRAM
-macros.
+rate. It is built flat in ASAP7 with about 42,000 synthesized cells and 22 SRAM
+macros, with clock gates on the register enables.
 
 ![floorplan as built](doc/jam_lane_floorplan.png)
 
@@ -33,6 +33,56 @@ which lets a register store its complement where that saves an inverter, and
 times the rule SRAM write data as single-cycle paths in shift mode. Release
 1.2 rebuilds the clk_core tree, with a quarter less insertion delay and less
 clock power, and the ECO and hand-off views on it.
+
+## Release 1.3 (in progress): register clock gating
+
+Release 1.3 puts a clock gate from synthesis on every register enable of six
+registers or more, in place of the registers' hold muxes, for less register
+and clock power (`runs/clock-gating-1.rst`, review rows G1 to G15). The RTL is
+unchanged since its freeze. The clock tree takes the gates as leaves, cut by
+placement into groups of 6 to 16 registers, sized ICGx2 to ICGx5 and balanced
+with the leaves on a global route (`runs/cts-4.rst`). Shift mode now times
+`scan_en` to every scan select and gate test enable, and the flow repairs
+hold with `scan_en` free as well. The layouts of commit b469f6d were signed
+off whole in run signoff-5 (`make signoff SIGNOFF_FLAGS=--record`, figures in
+`runs/signoff.csv`); the release run from a clean checkout has not been run
+yet, so release 1.2 remains the last release and the target tables below
+still give release-3.
+
+| figure | release 1.2 (release-3, b8c8553) | release 1.3 layouts (signoff-5, b469f6d) |
+|---|---|---|
+| registers and clock network power, TT workload (aim 20.0 mW) | 16.82 + 8.40 = 25.22 mW | 12.24 + 8.01 = 20.25 mW |
+| total power, TT workload (aim 131.0 mW) | 136.04 mW | 131.12 mW |
+| of it SRAMs (Liberty + stated), other logic | 69.88 + 38.0, 2.94 mW | 69.88 + 38.0, 3.00 mW |
+| clock gates (RTL + from synthesis) | 21 + 0 | 21 + 270 (674 in synthesis) |
+| gated registers; enable registers left with hold muxes | 0; 4,582 | 3,510; 592 + 480 behind RTL gates |
+| synthesized cells, area | 45,812, 7,466.9 um2 | 42,443, 7,197.1 um2 |
+| routed standard cells, area | 71,827, 11,164.4 um2 | 69,384, 10,807.3 um2 |
+| mean clock arrival SS / TT / FF (sign-off) | 214.8 / 175.1 / 155.2 ps | 217.4 / 177.6 / 157.7 ps |
+| skew over the registers at SS, sign-off / own report (aim 40 ps) | 34.2 / 34.7 ps | 44.1 / 42.6 ps |
+| port registers from the mean, worst corner in func (sign-off, bar 44.4 ps; own aim 30 ps) | 16.2 ps | 26.8 ps (FF) |
+| clock pin slew at TT (sign-off registers, 60 ps; own report, every clock pin) | 42.4 ps; none over 60 | 46.8 ps; none over 60 |
+| setup func SS / TT / FF | +95.0 / +152.4 / +178.6 ps | +57.7 / +133.2 / +166.3 ps |
+| hold func SS / TT / FF (6 ps) | +17.4 / +12.0 / +7.4 ps | +18.1 / +11.6 / +7.0 ps |
+| shift mode setup SS / hold FF | +481.5 / +7.4 ps (scan_en held) | +509.4 / +7.0 ps (scan_en timed) |
+| gate enables, worst setup SS / hold FF (routing stage's timer) | | +148.0 / +45.8 ps |
+| SLVT share | 10.4% | 11.9% |
+| static IR drop, VDD / VSS | 2.10% / 2.16% | 2.11% / 2.16% |
+| die area | 72,519.4 um2 | 72,519.4 um2 |
+ECO_ROWS
+
+The gates save 4.32 mW in the registers (82% of the 5.26 mW that
+`runs/enable-gating-1.rst` predicted) and 0.65 mW in the clock buffers, since
+they stand in place of leaves; by unit the saving is in `runs/signoff-5.rst`.
+The hold muxes give back 3,641 synthesized cells and 419 um2. Registers and
+clock network come to 20.25 mW and the total to 131.12 mW, just over the
+aims of 20.0 and 131.0 mW: the 6,090 registers that no gate stops draw 9.02
+of the 12.24 mW of registers. Skew at SS is 42.6 ps by the own report, over
+the 40 ps aim after the trees of `runs/cts-4.rst`. Setup at SS falls from
++95.0 to +57.7 ps, on paths of the RS decoder and the trigger inputs
+(+59.6 ps), whose capture registers sit in the late north-west of the tree. Cells are fewer than the planned 50,000
+since the gates replace the muxes; RULES is already at 20, the largest count
+the specification accepts.
 
 ## Release 1.2: the clock tree rebuilt
 
@@ -186,6 +236,57 @@ layout's repair and clock tree more than by the inverters (`runs/polarity-1.rst`
 
 ## Status
 
+Release 1.3 (register clock gating) is built and signed off whole at commit
+b469f6d (run signoff-5) with the exceptions below; its release run from a
+clean checkout is the next step, after which it replaces release 1.2 in the
+target tables.
+
+Closed for release 1.3:
+
+- clock gates inferred by synthesis on every enable of six registers or more
+  (674 gates on 3,510 registers), with the RTL frozen, the pclk registers,
+  the crossing registers and `tx_data` ungated, and no gate behind another;
+  the plan reviewed case by case (review rows G1 to G15);
+- the clock tree with the gates in place of leaves, cut by placement and
+  cloned (270 gates), and stopping on a gate behind a gate, a gate that
+  drives logic or a test enable not from `scan_en`, each seen to fail on a
+  planted case in CI;
+- equivalence from the RTL to both final netlists with the gates read as
+  enables, every compare point proved, and a planted open gate found;
+- the scan shift simulation through all 16 chains of the placed and routed
+  netlists, balanced within 0.1%, with a planted gate test enable held low
+  caught;
+- shift mode times `scan_en` to every scan select and gate test enable at
+  10 ns (setup +509.4 ps at SS, hold +7.0 ps at FF), and the flow repairs hold
+  with `scan_en` free;
+- the base revision: every sign-off check passes in signoff-5 but rtl, whose
+  configuration missed two units that now hold complemented registers (see
+  open); setup, hold, port budgets, transition, SLVT (11.9%), IR drop (2.16%)
+  and die area meet their targets;
+- the trigger outputs' repair cost counted (review row F11) and the SRAM
+  power figure explained in the integration notes (F10).
+
+Open for release 1.3:
+
+- the whole run signoff-5 failed the base's rtl check on a gap in the
+  sign-off configuration: the polarity step now complements 20 registers of
+  the RS encoder and the CRC update, units that `[[retimed]]` did not list.
+  With both listed (f6fb380) the check passes on the same layout in a run of
+  its own (`--only rtl`: 2,961 of 4,198 points on random cycles, 0
+  differences); the whole run is to be repeated with it.
+- registers and clock network draw 20.25 mW against the 20.0 mW aim, and the
+  total is 131.12 mW against 131.0 mW, after one attempt (gates on enables of
+  six or more); the 6,090 registers that no gate stops draw 9.02 mW
+  (`runs/signoff-5.rst`).
+- skew at SS is 42.6 ps (own report) against the 40 ps aim, after the trees
+  of `runs/cts-4.rst`; the far branches and regions load the centre buffers,
+  which sizing does not undo.
+- setup at SS fell from +95.0 to +57.7 ps (RS decoder and trigger inputs).
+- the clock tree stage's stop on an SRAM clock hung on a gate has not been
+  seen to fail on a planted case.
+- the release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout) has not been run for release 1.3.
+
 Release 1.2: both revisions signed off in the one release run release-3 from
 commit b8c8553, with the hand-off views of each (routed database, GDS,
 netlist, parasitics, abstract, timing views and reports by mode and corner,
@@ -253,15 +354,17 @@ Open:
   register's early clock arrival; the inputs agree within 3.4 ps
   (`runs/eco-4.rst`).
 - clock gating of the 4,582 enable registers would save about 5.3 mW of
-  register clock power for 212 gates (`runs/enable-gating-1.rst`); it needs an
-  RTL change and is later work.
+  register clock power for 212 gates (`runs/enable-gating-1.rst`); release
+  1.3 takes it up by synthesis, without an RTL change.
 - the hand-off constraints keep each port budget on the reference clock pin
   that the mean arrival picks, an inner pin, so they serve timing of the flat
   netlist, not a top that reads the timing views.
 - five mutants survive the default draw; the verification plan gives for each
   the reason that no port shows it.
 - scan capture (test_mode high, scan_en low) has no timing mode of its own;
-  only the functional and shift modes are timed.
+  only the functional and shift modes are timed (in release 1.3 shift mode
+  times `scan_en`, and with it capture at the 10 ns shift clock; at-speed
+  capture stays open).
 - figures through the SRAMs (timing, power, IR drop) rest on typical-only SRAM
   views and the stated SRAM powers, so they are estimates; DRC is judged on
   the windows that the sign-off command samples.
