@@ -300,33 +300,40 @@ among them) caught.
 Revisions
 ---------
 
-Two revisions are delivered, both signed off in the release run release-3.
-The ECO revision is the
-production stepping: a script on the base routed layout that raises the hold
-uncertainty to 10 ps at every corner and holds signal nets to 80 ps of
-transition, with clock nets at 100 ps. It keeps ports, logic, clock tree,
-pins, pin order and outline, which sign-off's frozen check confirmed in
-release-3. The abstract is the same for both, while the netlist, parasitics,
+Two revisions are delivered. Those of release 1.2 were signed off in the
+release run release-3; those of release 1.3 were signed off whole in run
+signoff-5 at b469f6d, and their release run is still to come. The ECO
+revision is the production stepping: a script on the base routed layout that
+raises the hold uncertainty to 10 ps at every corner and holds signal nets to
+80 ps of transition, with clock nets at 100 ps. It keeps ports, logic, clock
+tree, clock gates, pins, pin order and outline, which sign-off's frozen check
+confirms. The abstract is the same for both, while the netlist, parasitics,
 timing views and GDS differ. Production takes the ECO revision, and
 engineering samples may take the base.
 
 ==================================  ==================  ==================
-figure                              base (release-3)    ECO (release-3)
+figure (release 1.3, signoff-5)     base                ECO
 ==================================  ==================  ==================
 hold uncertainty                    6 ps                10 ps
 signal transition limit             100 ps              80 ps
-setup slack, func SS                +95.0 ps            +95.0 ps
-hold slack, func SS, TT, FF         +17.4, +12.0,       +13.4, +8.0,
-                                    +7.4 ps             +3.4 ps
-instances changed                                       21 (15 resized or
-                                                        swapped, 3 slew
-                                                        buffers added)
-instances moved                                         4 (0.005%)
-hold buffer share of cell area                          2.32%, none added
+setup slack, func SS                +57.7 ps            +59.2 ps
+hold slack, func SS, TT, FF         +18.1, +11.6,       +14.1, +7.6,
+                                    +7.0 ps             +3.0 ps
+instances changed                                       39 (29 resized or
+                                                        swapped, 4 slew
+                                                        buffers added, 6
+                                                        moved)
+instances moved                                         6 (0.008%)
+hold buffer share of cell area                          3.43%, none added
 ==================================  ==================  ==================
 
-Both revisions were signed off in one ``make signoff`` from a clean checkout
-of b8c8553 (release-3), which also built the hand-off views of each.
+In release-3 the same figures were +95.0 ps of setup in both, hold of +17.4,
++12.0 and +7.4 ps in the base and +13.4, +8.0 and +3.4 ps in the ECO, with 21
+instances changed and 4 moved.
+
+Release 1.2's two revisions were signed off in one ``make signoff`` from a
+clean checkout of b8c8553 (release-3), which also built the hand-off views of
+each, and release 1.2 is rebuilt from that commit.
 Release 1.1 (commit 5b3a5de, release-2) had the tree of the tree builder,
 with a mean arrival of 288.2 ps at SS, and is rebuilt from that commit.
 Release 1.0 (commit 25acf0c, release-1) had a die of 329.130 x 220.860 um and
@@ -337,7 +344,11 @@ Hand-off views
 
 ``make handoff`` writes the base revision's views to ``build/handoff/`` and
 ``make handoff-eco`` the ECO revision's to ``build/handoff/eco/``, each from
-its routed database.
+its routed database. ``make signoff`` builds them beside each revision's
+sign-off: those of the release 1.3 layouts were built in run signoff-5 at
+b469f6d, and the release run rebuilds them from a clean checkout. The gated
+registers appear in the scan chain order like the others; the clock gates are
+on no chain.
 
 ========================  ====================================================
 view                      contents

@@ -484,8 +484,8 @@ drives four trunk buffers halfway to the middle of the core, and these drive
 the centre buffers at the middle. Each centre buffer drives two or three
 branch buffers, each branch buffer drives at most three region buffers and
 RTL clock gates, and each region buffer drives at most ten loads: leaf
-buffers of 8 to 48 registers and the clock gates that synthesis put on
-register enables. Regions and leaves are cut from the placement into groups
+buffers of up to 48 registers (small groups merge with their neighbours) and
+the clock gates that synthesis put on register enables. Regions and leaves are cut from the placement into groups
 of equal size, no wider than 100 um and 60 um. A clock pin must see an edge of
 at most 60 ps at the typical corner, and one buffer drives at most about
 110 um of M6 or M7 within it, so every upper net is kept to about 100 um from

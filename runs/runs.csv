@@ -43,3 +43,5 @@ synth-2,synth,,,,,,7197.1,,synthesis (results.rpt; cells.py),register clock gati
 cts-4-4,route,33.2,0.0,5.91,,,11189.1,0.573,flow (routed; clock report),first tree with the gates from synthesis as leaves: skew 56.5 ps; mean 215.8 ps; port register +30.1 ps (miss); 7 clock pins over 60 ps at TT; record cts-4
 cts-4-kept,route,45.6,0.0,6.21,,,,,flow (routed; clock report),kept tree at 0110b86 with repair hook 1e4b59d: three loads a branch; ten a region; edge and port register steps; hold repaired twice (scan_en held then free): skew 42.2 ps; mean 216.2 ps; port +21.3 ps; record cts-4
 final-5,route,49.9,0.0,7.15,0,,11106.3,0.572,flow (routed; clock report),layout of b469f6d (reset exceptions settled; same synthesized netlist): skew 42.6 ps; mean 215.8 ps; port +22.0 ps; no clock pin over 60 ps at TT; 270 enable gates; ECO setup +57.98 hold +3.15 (10 ps) moved 6 (0.008%) hold buffers 3.43%
+signoff-5,final,57.7,0.0,7.0,0,0,10807.3,0.572,make signoff SIGNOFF_FLAGS=--record (layouts of b469f6d),release 1.3 layouts: base 27 passed with rtl failed on a [[retimed]] gap (fixed in f6fb380; rtl then passed on its own); ECO SIGNOFF PASS (29 passed; setup +59.2; hold +3.0 ps at FF with 10 ps); power 131.12 mW (registers 12.24; clock network 8.01); IR 2.11/2.16%; own checks and hand-off views of both passed; record runs/signoff-5.rst
+rtl-1,final,,,,,,,,signoff --only rtl (layout of b469f6d; configuration of f6fb380),rtl check PASS 7 of 7: 2961 of 4198 points on 20000 random cycles; 0 differences in 64 random runs

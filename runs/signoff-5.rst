@@ -36,7 +36,15 @@ The ECO revision's run began after the fix and read the corrected list.
 
 ECO revision::
 
-    ECO_VERDICT
+    SIGNOFF PASS jam_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found no change of ports, logic, clock tree, pins, pin
+order or outline against the base. ECO figures: setup +59.2 ps at SS against
+the base's +57.7 ps; hold with 10 ps of uncertainty +14.1, +7.6 and +3.0 ps at
+SS, TT and FF (shift mode alike); 39 instances changed (29 resized or
+swapped, 4 slew buffers added, 6 moved, 0.008% of 79,660); hold buffers
+3.43% of the cell area, none added by the ECO; power 131.13 mW; IR drop as
+the base.
 
 Before and after
 ----------------
@@ -123,4 +131,14 @@ open.
 Own checks beside each revision
 -------------------------------
 
-OWN_CHECKS
+Beside the base, ``make -k own-checks handoff`` passed: the scan shift through
+all 16 chains of the placed and the routed netlist (882 to 883 clk_core
+flip-flops a chain, spread 0.1%) with every planted scan fault caught, the
+four-state reset run and its planted faults, SLVT 11.9%, the floorplan
+check, the own clock report (no MISS), the equivalence chain from the RTL to
+the final netlist (every compare point proved, the gates read as enables)
+and the planted open gate, and the gate-level bench (9 of 9 runs). Beside the
+ECO, ``make -k own-checks-eco handoff-eco`` passed: SLVT 11.9%, the planted
+ECO reports, the equivalence chain to the ECO netlist, the gate-level bench,
+and the ECO limits (moved 0.008% of at most 2%, hold buffers 3.43% of at most
+10%). Both sets of hand-off views were written.

@@ -17,17 +17,17 @@ jam_lane,timed_endpoints,73493
 jam_lane,wire_length_um,812452
 jam_lane_eco,bench_latency_cycles,50
 jam_lane_eco,bench_line_bits_per_cycle,20
-jam_lane_eco,cell_area_um2,11165
+jam_lane_eco,cell_area_um2,10808
 jam_lane_eco,core_area_um2,70164.9
 jam_lane_eco,die_area_um2,72519.4
-jam_lane_eco,excepted_endpoints,10635
-jam_lane_eco,exceptions,19
-jam_lane_eco,hold_slack_ns,0.003417
+jam_lane_eco,excepted_endpoints,5615
+jam_lane_eco,exceptions,20
+jam_lane_eco,hold_slack_ns,0.003019
 jam_lane_eco,max_delays_ns,0.888888
 jam_lane_eco,multicycles,3
 jam_lane_eco,period_ns,0.888888
-jam_lane_eco,power_mw,136.041
-jam_lane_eco,setup_slack_ns,0.09504
-jam_lane_eco,synth_cells,45812
-jam_lane_eco,timed_endpoints,59328
-jam_lane_eco,wire_length_um,837054
+jam_lane_eco,power_mw,131.125
+jam_lane_eco,setup_slack_ns,0.059226
+jam_lane_eco,synth_cells,42443
+jam_lane_eco,timed_endpoints,73493
+jam_lane_eco,wire_length_um,812439

@@ -45,9 +45,12 @@ with the leaves on a global route (`runs/cts-4.rst`). Shift mode now times
 `scan_en` to every scan select and gate test enable, and the flow repairs
 hold with `scan_en` free as well. The layouts of commit b469f6d were signed
 off whole in run signoff-5 (`make signoff SIGNOFF_FLAGS=--record`, figures in
-`runs/signoff.csv`); the release run from a clean checkout has not been run
-yet, so release 1.2 remains the last release and the target tables below
-still give release-3.
+`runs/signoff.csv`); the base passed every check but rtl, whose configuration
+missed two units (fixed in f6fb380, after which the check passed on its own),
+and the ECO revision gave **SIGNOFF PASS** (29 passed), each with its own
+checks and hand-off views passing beside it (`runs/signoff-5.rst`). The
+release run from a clean checkout has not been run yet, so release 1.2
+remains the last release and the target tables below still give release-3.
 
 | figure | release 1.2 (release-3, b8c8553) | release 1.3 layouts (signoff-5, b469f6d) |
 |---|---|---|
@@ -69,7 +72,10 @@ still give release-3.
 | SLVT share | 10.4% | 11.9% |
 | static IR drop, VDD / VSS | 2.10% / 2.16% | 2.11% / 2.16% |
 | die area | 72,519.4 um2 | 72,519.4 um2 |
-ECO_ROWS
+| ECO: setup at SS against its base | +95.0 against +95.0 ps | +59.2 against +57.7 ps |
+| ECO: hold SS / TT / FF (10 ps) | +13.4 / +8.0 / +3.4 ps | +14.1 / +7.6 / +3.0 ps |
+| ECO: instances changed, moved | 21, 4 (0.005%) | 39, 6 (0.008%) |
+| ECO: hold buffers | 2.32% of cell area | 3.43% of cell area (none added by the ECO) |
 
 The gates save 4.32 mW in the registers (82% of the 5.26 mW that
 `runs/enable-gating-1.rst` predicted) and 0.65 mW in the clock buffers, since
@@ -385,7 +391,7 @@ early sign-off of the placed layout.
 | `make synth`, `make floorplan`, `make place` | the flow to placement, in `build/flow`; `make synth` ends with the register polarity step |
 | `make final` | the flow to the routed layout and GDS |
 | `make signoff` | both revisions to GDS, each with the whole sign-off and the own checks (`SIGNOFF_FLAGS=--record` records them) |
-| `make own-checks` | scan shift, reset run, SLVT share, floorplan, clock report, equivalence and gate-level bench runs on the layout |
+| `make own-checks` | scan shift, reset run, SLVT share, floorplan, clock report, equivalence (with the planted open gate) and gate-level bench runs on the layout |
 | `make bench-sim` | every run of the top-level bench in the four-state simulator |
 | `make gate-bench`, `make check-gate-cases` | every run of the top-level bench on the routed netlists of both revisions (or `NETLIST=`) in the four-state simulator, with the SRAM write-data check bound to the macros, and the planted faults that the check must find |
 | `make bench-random` | every run of the top-level bench from three random starts, with the design's assertions on |
@@ -397,6 +403,7 @@ early sign-off of the placed layout.
 | `make equiv`, `make equiv-final`, `make equiv-eco` | equivalence with the RTL of the placed netlist and of each revision's final netlist |
 | `make early` | early sign-off of the placed layout |
 | `make check-floorplan`, `make check-slvt` | the floorplan, scan and threshold checks |
+| `make check-tree-cases`, `make check-equiv-gate-case` | the clock tree script's stops on planted faults, and the equivalence job on a planted open clock gate |
 | `make enable-activity` | how often each enable of the enable registers is on in the workload run, and what clock gates would save against the sign-off power report in `build/signoff/jam_lane` |
 
 `build` should be a link to a folder with room (the flow writes a few GB).
