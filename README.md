@@ -10,11 +10,12 @@ macros, with clock gates on the register enables.
 ![floorplan as built](doc/jam_lane_floorplan.png)
 
 The picture, drawn by `scripts/floorplan_picture.py` (`make floorplan-picture`)
-from the routed layout without its wiring, taps and fillers, shows the floorplan
-as built: the 20 rule SRAMs (blue) in two rows of facing pairs with the logic of
+from the routed layout of commit b469f6d without its wiring, taps and fillers,
+shows the floorplan as built: the 20 rule SRAMs (blue) in two rows of facing pairs with the logic of
 each pair's two rules in the channel between them, the band between the rows
 that carries the dword broadcast, the template and slip FIFO SRAMs in the east
-region, placed cells in grey with clock buffers in red, and pins in orange:
+region, placed cells in grey with clock buffers and clock gates in red, and pins
+in orange:
 receive on the west edge, transmit on the east, trigger ports on the north
 edge and APB, resets and scan at the south-east. The routed layout is in
 `doc/jam_lane_layout.png` (`make layout-picture`).
