@@ -78,7 +78,7 @@ remains the last release and the target tables below still give release-3.
 | ECO: instances changed, moved | 21, 4 (0.005%) | 39, 6 (0.008%) |
 | ECO: hold buffers | 2.32% of cell area | 3.43% of cell area (none added by the ECO) |
 
-The gates save 4.32 mW in the registers (82% of the 5.26 mW that
+The gates save 4.32 mW in the registers and gates together (82% of the 5.26 mW that
 `runs/enable-gating-1.rst` predicted) and 0.65 mW in the clock buffers, since
 they stand in place of leaves; by unit the saving is in `runs/signoff-5.rst`.
 The hold muxes give back 3,641 synthesized cells and 419 um2. Registers and
@@ -87,9 +87,9 @@ aims of 20.0 and 131.0 mW: the 6,090 registers that no gate stops draw 9.02
 of the 12.24 mW of registers. Skew at SS is 42.6 ps by the own report, over
 the 40 ps aim after the trees of `runs/cts-4.rst`. Setup at SS falls from
 +95.0 to +57.7 ps, on paths of the RS decoder and the trigger inputs
-(+59.6 ps), whose capture registers sit in the late north-west of the tree. Cells are fewer than the planned 50,000
-since the gates replace the muxes; RULES is already at 20, the largest count
-the specification accepts.
+(+59.6 ps), whose capture registers sit in the late north-west of the
+tree. Cells are fewer than the planned 50,000 since the gates replace the
+muxes; RULES is already at 20, the largest count the specification accepts.
 
 ## Release 1.2: the clock tree rebuilt
 
