@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes codewords and expected dwords for the unpack and receive chain benches into tests/cases/rx/."""
+"""Writes codewords, line errors and expected dwords for the unpack and receive chain benches into tests/cases/rx/."""
 
 import os
 import random
@@ -57,17 +57,17 @@ class Line:
         if len(self.packets) % 2:
             self.packets.append(idle_packet())
 
-    def add_codeword(self, packet_a, packet_b, lock=True, uncorrectable=False):
+    def add_codeword(self, packet_a, packet_b, lock=True, uncorrectable=False, errors=()):
         self.close_codeword()
         self.packets.extend([packet_a, packet_b])
         count = len(self.packets) // 2
         while len(self.codeword_flags) < count:
-            self.codeword_flags.append({"lock": True, "uncorrectable": False})
-        self.codeword_flags[count - 1] = {"lock": lock, "uncorrectable": uncorrectable}
+            self.codeword_flags.append({"lock": True, "uncorrectable": False, "errors": ()})
+        self.codeword_flags[count - 1] = {"lock": lock, "uncorrectable": uncorrectable, "errors": errors}
 
     def flags(self, index):
         while len(self.codeword_flags) <= index:
-            self.codeword_flags.append({"lock": True, "uncorrectable": False})
+            self.codeword_flags.append({"lock": True, "uncorrectable": False, "errors": ()})
         return self.codeword_flags[index]
 
     def pack_dwords(self, slots):
@@ -313,6 +313,15 @@ def build_line(seed, chain):
     line.add_codeword({"slots": [data(word()), data(word()), data(word()), CRC]},
                       control_packet([prim(EOF), prim(UNKNOWN), prim(HOLD), prim(IDLE)]))
 
+    # the crc last in a codeword that the decoder corrects, primitives or EOF next:
+    # the look-ahead must descramble with the corrected tail (line bits 222 and 241)
+    line.add_codeword(control_packet([prim(SOF), data(word()), data(word()), data(word())]),
+                      {"slots": [data(word()), data(word()), data(word()), CRC]}, errors=(222,))
+    line.add_codeword(control_packet([prim(HOLD), prim(HOLD), prim(HOLD), prim(EOF)]), idle_packet())
+    line.add_codeword(control_packet([prim(SOF), data(word()), data(word()), data(word())]),
+                      {"slots": [data(word()), data(word()), data(word()), CRC]}, errors=(241,))
+    line.add_codeword(control_packet([prim(EOF), prim(IDLE), prim(IDLE), prim(IDLE)]), idle_packet())
+
     # zero right after SOF equals the crc of nothing and is cancelled
     line.add_codeword(control_packet([prim(SOF), data(0), data(word()), CRC]),
                       control_packet([prim(EOF), prim(IDLE), prim(IDLE), prim(IDLE)]))
@@ -397,6 +406,11 @@ def write_case(folder, chain):
                     | int(flags["uncorrectable"]) << 352
                     | int(flags["lock"]) << 353)
             stream.write("%089x\n" % word)
+    if chain:
+        with open(os.path.join(folder, "errors.hex"), "w") as stream:
+            for number in range(codewords):
+                mask = sum(1 << position for position in line.flags(number)["errors"])
+                stream.write("%075x\n" % mask)
     with open(os.path.join(folder, "dwords.hex"), "w") as stream:
         for frame_start, offset, tag, value in outputs:
             stream.write("%012x\n" % (frame_start << 47 | offset << 39 | tag << 32 | value))

@@ -105,6 +105,7 @@ module tb_rx_chain;
     // line: random prefix, random lead-in codewords for lock, the case, a trailer
     reg [19:0]  words [0:WORDS-1];
     reg [299:0] case_codewords [0:MAX_CODEWORDS-1];
+    reg [299:0] case_errors [0:MAX_CODEWORDS-1];
     reg [47:0]  expected [0:MAX_DWORDS-1];
     reg [31:0]  counts [0:1];
 
@@ -131,6 +132,7 @@ module tb_rx_chain;
 
     initial begin
         $readmemh({`CHAIN_DIR, "/codewords.hex"}, case_codewords);
+        $readmemh({`CHAIN_DIR, "/errors.hex"}, case_errors);
         $readmemh({`CHAIN_DIR, "/dwords.hex"}, expected);
         $readmemh({`CHAIN_DIR, "/counts.hex"}, counts);
         for (index = 0; index < WORDS; index = index + 1) begin
@@ -141,7 +143,7 @@ module tb_rx_chain;
             position = PREFIX + 300 * codeword;
             if (codeword >= LEAD_IN && codeword < LEAD_IN + counts[0]) begin
                 for (bit_index = 0; bit_index < 300; bit_index = bit_index + 1)
-                    set_bit(position + bit_index, case_codewords[codeword - LEAD_IN][bit_index]);
+                    set_bit(position + bit_index, case_codewords[codeword - LEAD_IN][bit_index] ^ case_errors[codeword - LEAD_IN][bit_index]);
             end else begin
                 random_word = $random;
                 set_bit(position, random_word[0]);
@@ -163,10 +165,15 @@ module tb_rx_chain;
         rx_data <= words[cycle + 1 - base];
     end
 
-    // decoder stand-in: flags codewords off the true boundary
-    reg aligned;
+    // decoder stand-in: flags codewords off the true boundary and corrects the
+    // case's line errors in codewords on it
+    reg         aligned;
+    reg [299:0] correction;
+    reg [299:0] corrected;
+    integer     case_number;
     always @(posedge clk) begin
         aligned = 1'b0;
+        correction = 300'd0;
         if (cw_valid) begin
             position = 20 * (cycle - 17 - base);
             aligned = 1'b1;
@@ -175,10 +182,14 @@ module tb_rx_chain;
                     aligned = 1'b0;
             if ((PREFIX - position % 300 + 300) % 300 >= 20)
                 aligned = 1'b0;
+            case_number = (position + (PREFIX - position % 300 + 300) % 300 - PREFIX) / 300 - LEAD_IN;
+            if (aligned && case_number >= 0 && case_number < counts[0])
+                correction = case_errors[case_number];
         end
+        corrected = cw_data ^ correction;
         dec_pipe <= {dec_pipe[5:0], cw_valid};
         flag_pipe <= {flag_pipe[5:0], ~aligned};
-        dec_data_pipe[0] <= {cw_data[279:150], cw_data[129:0]};
+        dec_data_pipe[0] <= {corrected[279:150], corrected[129:0]};
         for (index = 1; index < 7; index = index + 1)
             dec_data_pipe[index] <= dec_data_pipe[index - 1];
     end
