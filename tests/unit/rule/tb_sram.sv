@@ -11,6 +11,7 @@ module tb_sram;
         #10;
     endtask
 
+    logic         rst = 1'b1;
     logic         enable = 1'b0;
     logic         write = 1'b0;
     logic         rule_only = 1'b0;
@@ -22,6 +23,7 @@ module tb_sram;
 
     jam_rule_sram u_rule_sram (
         .clk        (clk),
+        .rst        (rst),
         .enable     (enable & ~template_only),
         .write      (write & ~template_only),
         .address    (address),
@@ -31,6 +33,7 @@ module tb_sram;
 
     jam_template_sram u_template_sram (
         .clk        (clk),
+        .rst        (rst),
         .enable     (enable & ~rule_only),
         .write      (write & ~rule_only),
         .address    (address),
@@ -80,7 +83,9 @@ module tb_sram;
     initial begin
         int bad;
         if (!$value$plusargs("bad=%d", bad)) bad = 0;
-        repeat (4) step();
+        repeat (2) step();
+        rst = 1'b0;
+        repeat (2) step();
 
         // a rewrite with fewer ones replaces the entry
         write_entry(8'd9, {128{1'b1}}, 0);
