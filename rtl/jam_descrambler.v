@@ -6,10 +6,9 @@ module jam_descrambler (
     input  wire         in_uncorrectable,
     output reg          out_valid,
     output reg  [259:0] out_data,
-    output reg          out_uncorrectable
+    output reg          out_uncorrectable,
+    output reg  [57:0]  history
 );
-
-    reg [57:0] history;
 
     // scrambled stream, oldest bit first: history, then both payloads
     wire [313:0] stream;

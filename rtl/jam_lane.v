@@ -48,7 +48,6 @@ module jam_lane #(
     wire [299:0] cw_data;
     wire         head_valid;
     wire [33:0]  head_bits;
-    wire [57:0]  head_history;
 
     jam_rx_gearbox u_rx_gearbox (
         .clk          (clk_core),
@@ -59,8 +58,7 @@ module jam_lane #(
         .cw_valid     (cw_valid),
         .cw_data      (cw_data),
         .head_valid   (head_valid),
-        .head_bits    (head_bits),
-        .head_history (head_history)
+        .head_bits    (head_bits)
     );
 
     wire         dec_valid;
@@ -101,6 +99,7 @@ module jam_lane #(
     wire         ds_valid;
     wire [259:0] ds_data;
     wire         ds_uncorrectable;
+    wire [57:0]  ds_history;
 
     jam_descrambler u_descrambler (
         .clk               (clk_core),
@@ -110,7 +109,8 @@ module jam_lane #(
         .in_uncorrectable  (dec_uncorrectable),
         .out_valid         (ds_valid),
         .out_data          (ds_data),
-        .out_uncorrectable (ds_uncorrectable)
+        .out_uncorrectable (ds_uncorrectable),
+        .history           (ds_history)
     );
 
     wire        dword_valid;
@@ -128,7 +128,7 @@ module jam_lane #(
         .in_uncorrectable (ds_uncorrectable),
         .head_valid       (head_valid),
         .head_bits        (head_bits),
-        .head_history     (head_history),
+        .history          (ds_history),
         .out_valid        (dword_valid),
         .out_data         (dword_data),
         .out_tag          (dword_tag),

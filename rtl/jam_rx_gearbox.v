@@ -7,8 +7,7 @@ module jam_rx_gearbox (
     output reg          cw_valid,
     output wire [299:0] cw_data,
     output reg          head_valid,
-    output wire [33:0]  head_bits,
-    output wire [57:0]  head_history
+    output wire [33:0]  head_bits
 );
 
     reg  [19:0]  rx_word;
@@ -117,6 +116,5 @@ module jam_rx_gearbox (
     // tail of this one two cycles later, when head_valid is high
     assign cw_data = {aligned, assembly};
     assign head_bits = {aligned[13:0], assembly[19:0]};
-    assign head_history = assembly[279:222];
 
 endmodule

@@ -7,7 +7,7 @@ module jam_unpack (
     input  wire         in_uncorrectable,
     input  wire         head_valid,
     input  wire [33:0]  head_bits,
-    input  wire [57:0]  head_history,
+    input  wire [57:0]  history,
     output reg          out_valid,
     output reg  [31:0]  out_data,
     output reg  [6:0]   out_tag,
@@ -24,6 +24,7 @@ module jam_unpack (
     genvar dword;
 
     // look-ahead on the first packet of the next codeword
+    reg  [33:0] head_held;
     wire [31:0] head_dword;
     wire        head_data_packet;
     wire        head_control_packet;
@@ -31,19 +32,27 @@ module jam_unpack (
     wire        head_confirms;
     reg         lookahead_confirm;
 
+    always @(posedge clk) begin
+        if (head_valid)
+            head_held <= head_bits;
+    end
+
+    // the next codeword's head arrives before this codeword leaves the decoder, so it
+    // waits here and is descrambled when this codeword arrives, with the descrambler's
+    // history, which then holds this codeword's corrected tail
     generate
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : head_tap
-            assign head_dword[bit_index] = head_bits[bit_index + 2] ^ head_history[bit_index + 19] ^ head_history[bit_index];
+            assign head_dword[bit_index] = head_held[bit_index + 2] ^ history[bit_index + 19] ^ history[bit_index];
         end
     endgenerate
 
-    assign head_data_packet = (head_bits[1:0] == 2'b10);
-    assign head_control_packet = (head_bits[1:0] == 2'b01);
+    assign head_data_packet = (head_held[1:0] == 2'b10);
+    assign head_control_packet = (head_held[1:0] == 2'b01);
     assign head_eof = (head_dword[31:8] == CODE_EOF);
     assign head_confirms = ~head_data_packet & ~(head_control_packet & ~head_eof & head_dword[0]);
 
     always @(posedge clk) begin
-        if (head_valid)
+        if (in_valid)
             lookahead_confirm <= head_confirms;
     end
 

@@ -14,7 +14,6 @@ module tb_block_lock;
     wire [299:0] cw_data;
     wire         head_valid;
     wire [33:0]  head_bits;
-    wire [57:0]  head_history;
     wire         packet_lock;
     wire         codeword_lock;
     wire         lock_loss;
@@ -33,8 +32,7 @@ module tb_block_lock;
         .cw_valid     (cw_valid),
         .cw_data      (cw_data),
         .head_valid   (head_valid),
-        .head_bits    (head_bits),
-        .head_history (head_history)
+        .head_bits    (head_bits)
     );
 
     jam_block_lock dut (

@@ -10,6 +10,7 @@ module tb_descrambler;
     wire         out_valid;
     wire [259:0] out_data;
     wire         out_uncorrectable;
+    wire [57:0]  history;
 
     jam_descrambler dut (
         .clk               (clk),
@@ -19,7 +20,8 @@ module tb_descrambler;
         .in_uncorrectable  (in_uncorrectable),
         .out_valid         (out_valid),
         .out_data          (out_data),
-        .out_uncorrectable (out_uncorrectable)
+        .out_uncorrectable (out_uncorrectable),
+        .history           (history)
     );
 
     always #0.5 clk = ~clk;
@@ -47,6 +49,7 @@ module tb_descrambler;
     integer codeword;
     integer gap;
     reg [259:0] expected;
+    reg [57:0]  expected_history;
     reg         expected_flag;
     reg         expect_output = 1'b0;
     reg [31:0]  random_word;
@@ -60,6 +63,10 @@ module tb_descrambler;
             end else if (out_valid && codeword >= 1) begin
                 if (out_data !== expected || out_uncorrectable !== expected_flag) begin
                     $display("error: codeword %0d descrambled wrongly", codeword);
+                    errors = errors + 1;
+                end
+                if (history !== expected_history) begin
+                    $display("error: codeword %0d history differs from its last 58 scrambled bits", codeword);
                     errors = errors + 1;
                 end
                 checked = checked + 1;
@@ -84,6 +91,7 @@ module tb_descrambler;
             @(negedge clk);
             expected = {plain[255:128], headers[3:2], plain[127:0], headers[1:0]};
             expected_flag = random_word[4];
+            expected_history = scrambled[255:198];
             expect_output = 1'b1;
             in_valid = 1'b0;
             in_data = ~in_data;

@@ -26,7 +26,7 @@ module tb_rx_chain;
     wire [299:0] cw_data;
     wire         head_valid;
     wire [33:0]  head_bits;
-    wire [57:0]  head_history;
+    wire [57:0]  ds_history;
     wire         packet_lock;
     wire         codeword_lock;
     wire         lock_loss;
@@ -55,8 +55,7 @@ module tb_rx_chain;
         .cw_valid     (cw_valid),
         .cw_data      (cw_data),
         .head_valid   (head_valid),
-        .head_bits    (head_bits),
-        .head_history (head_history)
+        .head_bits    (head_bits)
     );
 
     jam_block_lock u_block_lock (
@@ -82,7 +81,8 @@ module tb_rx_chain;
         .in_uncorrectable  (dec_uncorrectable),
         .out_valid         (ds_valid),
         .out_data          (ds_data),
-        .out_uncorrectable (ds_uncorrectable)
+        .out_uncorrectable (ds_uncorrectable),
+        .history           (ds_history)
     );
 
     jam_unpack u_unpack (
@@ -94,7 +94,7 @@ module tb_rx_chain;
         .in_uncorrectable (ds_uncorrectable),
         .head_valid       (head_valid),
         .head_bits        (head_bits),
-        .head_history     (head_history),
+        .history          (ds_history),
         .out_valid        (out_valid),
         .out_data         (out_data),
         .out_tag          (out_tag),

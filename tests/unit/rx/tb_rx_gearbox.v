@@ -14,7 +14,6 @@ module tb_rx_gearbox;
     wire [299:0] cw_data;
     wire         head_valid;
     wire [33:0]  head_bits;
-    wire [57:0]  head_history;
 
     jam_rx_gearbox dut (
         .clk          (clk),
@@ -25,8 +24,7 @@ module tb_rx_gearbox;
         .cw_valid     (cw_valid),
         .cw_data      (cw_data),
         .head_valid   (head_valid),
-        .head_bits    (head_bits),
-        .head_history (head_history)
+        .head_bits    (head_bits)
     );
 
     always #0.5 clk = ~clk;
@@ -87,15 +85,6 @@ module tb_rx_gearbox;
         end
     endfunction
 
-    function [57:0] history_expected;
-        input integer start;
-        integer index;
-        begin
-            for (index = 0; index < 58; index = index + 1)
-                history_expected[index] = line_bit(start + 222 + index);
-        end
-    endfunction
-
     // a slip sampled at one edge moves the boundary of codewords completed after the next
     always @(posedge clk) begin
         if (rst) begin
@@ -137,10 +126,6 @@ module tb_rx_gearbox;
                     heads = heads + 1;
                     if (head_bits !== head_expected(last_start + 300)) begin
                         $display("error: cycle %0d head_bits differ", cycle);
-                        errors = errors + 1;
-                    end
-                    if (head_history !== history_expected(last_start)) begin
-                        $display("error: cycle %0d head_history differs", cycle);
                         errors = errors + 1;
                     end
                 end

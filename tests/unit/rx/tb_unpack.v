@@ -18,7 +18,7 @@ module tb_unpack;
     reg          in_uncorrectable = 1'b0;
     reg          head_valid = 1'b0;
     reg  [33:0]  head_bits = 34'd0;
-    reg  [57:0]  head_history = 58'd0;
+    reg  [57:0]  history = 58'd0;
     wire         out_valid;
     wire [31:0]  out_data;
     wire [6:0]   out_tag;
@@ -34,7 +34,7 @@ module tb_unpack;
         .in_uncorrectable (in_uncorrectable),
         .head_valid       (head_valid),
         .head_bits        (head_bits),
-        .head_history     (head_history),
+        .history          (history),
         .out_valid        (out_valid),
         .out_data         (out_data),
         .out_tag          (out_tag),
@@ -71,7 +71,8 @@ module tb_unpack;
     endfunction
 
     // drive each codeword on the receive schedule: head of the next codeword in
-    // cycle 19, lock loss in 18, lock gain and the codeword itself in 25
+    // cycle 19, lock loss in 18, lock gain, the codeword and the history of its
+    // scrambled tail in 25
     integer relative;
     integer phase;
     integer number;
@@ -86,7 +87,6 @@ module tb_unpack;
             if (phase == 4) begin
                 head_valid = 1'b1;
                 head_bits = codewords[number][293:260];
-                head_history = codewords[number][351:294];
             end
             if (phase == 3 && locked(number - 1) && !locked(number))
                 codeword_lock = 1'b0;
@@ -95,6 +95,7 @@ module tb_unpack;
                     codeword_lock = 1'b1;
                 in_valid = 1'b1;
                 in_data = codewords[number][259:0];
+                history = codewords[number][351:294];
                 in_uncorrectable = codewords[number][352];
             end
         end
