@@ -224,21 +224,28 @@ the synchronizer stretches. No port accepts a transfer while the logic behind
 it is in reset.
 
 ==============  ==================================  ===============================
-reset           while asserted                      after release
+reset           from assertion to release           after release
 ==============  ==================================  ===============================
 ``rst_core_n``  Lock, rule states, configuration    A core-in-reset flag stays set
-                and counters are reset; SRAM        for 32 clk_core cycles, and an
-                contents are kept. ``rx_data`` and  APB transfer in that time ends
-                ``trig_in`` are ignored,            with ``apb_pslverr`` and does
-                ``tx_data`` and ``trig_out`` are    nothing. The next transfer,
-                zero. A transfer in flight ends     even in the first cycle after
-                with ``apb_pslverr``; a write that  the flag clears, completes.
-                had reached the core may have       The transmitter sends IDLE
-                taken effect before the reset.      codewords until lock.
+                and counters are reset; SRAM        until 36 clk_core cycles after
+                contents are kept. ``rx_data`` and  ``rst_core_n`` rises at the
+                ``trig_in`` are ignored.            port, and the pclk side sees
+                ``tx_data`` and ``trig_out`` keep   it end two pclk edges later.
+                their values for two clk_core       Until then an APB transfer
+                edges after ``rst_core_n`` falls    ends with ``apb_pslverr`` and
+                and are zero from the third. A      does nothing. The next
+                transfer in flight ends with        transfer, even in the first
+                ``apb_pslverr`` unless the core     cycle after the flag ends,
+                had already answered it; a write    completes. The transmitter
+                that had reached the core may have  sends IDLE codewords until
+                taken effect before the reset.      lock.
 ``preset_n``    The pclk side of the bridge is      A transfer that starts in the
-                reset and ``apb_pready`` is low,    first pclk cycle, in either
-                so no transfer is accepted or lost  phase, completes.
-                at its edge. Configuration,
+                reset. ``apb_pready`` can still be  first pclk cycle, in either
+                high in the pclk cycle after the    phase, completes.
+                first pclk edge after ``preset_n``
+                falls and is low from the second,
+                so no transfer is accepted or lost
+                at the release. Configuration,
                 counters and SRAMs keep their
                 contents. A cut transfer is
                 completed by the core if its
@@ -248,9 +255,9 @@ reset           while asserted                      after release
 
 No order is required between the two. At power-up both resets are asserted
 with both clocks running and released in either order. A transfer that
-starts within 32 clk_core cycles (about 28 ns, seven pclk cycles) of the core
-leaving reset ends with ``apb_pslverr`` and does nothing, so software repeats
-a refused transfer or waits. SRAM contents are unknown after power-up, and a
+starts within about 40 ns (ten pclk cycles) of the rise of ``rst_core_n``
+ends with ``apb_pslverr`` and does nothing, so software repeats a refused
+transfer or waits. SRAM contents are unknown after power-up, and a
 core reset disables all rules, so software writes a rule's entries before it
 enables the rule.
 

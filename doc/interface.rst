@@ -65,14 +65,17 @@ Receive and transmit
 
 ``rx_data`` takes one 20-bit word every clk_core cycle and ``tx_data`` gives
 one. After reset the transmitter sends IDLE codewords. Codeword lock on receive
-takes at least 20 codewords; the transmitter then takes the receive phase once,
+takes at least 19 codewords; the transmitter then takes the receive phase once,
 and a codeword received after that is sent 50 cycles after it arrived (first
-bit to first bit) while the slip FIFO is at its nominal level. An insert delays the
-stream by the dwords it adds, and an insert or an edit that makes the packer
-start a packet with IDLE by those IDLE as well, until the slip FIFO has dropped
-as much fill. The bench measures
-the latency. While the core is in reset, ``rx_data`` is ignored and ``tx_data`` is
-zero.
+bit to first bit) while the slip FIFO is at its nominal level. An insert delays
+the stream by the dwords it adds and by one IDLE more, because an accepted
+insert leaves one empty cycle before its run, which the packer fills with IDLE
+at the nominal level. An insert or an edit that makes the packer start a
+packet with IDLE delays it by those IDLE as well. The delay lasts until the
+slip FIFO has dropped as much fill, so on a quiet line of fill an insert of L
+dwords that starts no packet with IDLE raises FILL_DROPPED by L + 1. The bench
+measures the latency. During a core reset ``rx_data`` is ignored and
+``tx_data`` is zero, from the edges given under Resets.
 
 Triggers
 --------
@@ -88,8 +91,8 @@ A rule that fires with its trigger output enabled pulses
 ``trig_out[TRIG_OUT_INDEX]`` high for one cycle per fire. Pulses of several
 rules on one bit in one cycle merge into one. The pulse for the first dword of
 a codeword leaves 33 cycles after that codeword began arriving, and later
-dwords one cycle later each. While the core is in reset ``trig_out`` is zero
-and ``trig_in`` is ignored.
+dwords one cycle later each. During a core reset ``trig_out`` is zero, from
+the edges given under Resets, and ``trig_in`` is ignored.
 
 APB transfers
 -------------
@@ -106,7 +109,7 @@ A transfer ends with an error, and does nothing, when:
 - its address is not in the map below, or a rule register is for a rule at or
   beyond RULES;
 - an entry command names a target that does not exist;
-- the core is in reset, or has left reset less than 32 clk_core cycles before.
+- the core-in-reset flag is set (see Resets).
 
 Writes to read-only registers are ignored without error, except the counters,
 which a write clears. Reads of unused bits return 0, and a read that the core
@@ -126,10 +129,12 @@ address   name                type  reset     contents
 ========  ==================  ====  ========  ===================================
 00000h    ID                  RO    see note  ``4A4C01h`` in bits 31:8, RULES in
                                               bits 7:0
-00004h    STATUS              RO    0         bit 0 packet lock, bit 1 codeword
+00004h    STATUS              RO    0         bit 0 packet lock (also set in
+                                              codeword lock), bit 1 codeword
                                               lock, bit 2 insert in progress,
                                               bits 14:8 slip FIFO level
-00010h    CW_CORRECTED        RC    0         codewords with symbols corrected
+00010h    CW_CORRECTED        RC    0         codewords with symbols corrected,
+                                              parity symbols included
 00014h    CW_UNCORRECTABLE    RC    0         codewords flagged uncorrectable
 00018h    LOCK_LOSS           RC    0         losses of codeword lock
 0001Ch    INSERT_REFUSED      RC    0         insert proposals refused
@@ -142,9 +147,10 @@ address   name                type  reset     contents
 
 RC counters count events of the running lane (while codeword lock is held, for
 the frame and edit counters), wrap at 2^32, and are cleared by a write of any
-value. An event in the same cycle as the clearing write is counted after the
-clear, so the counter then reads 1. A read returns the count sampled in one
-clk_core cycle.
+value. The two decoder counters count the decoder's results in every lock
+state, hunting included. An event in the same cycle as the clearing write is
+counted after the clear, so the counter then reads 1. A read returns the
+count, or STATUS, as it stood in one clk_core cycle of the transfer.
 
 Entry access
 ~~~~~~~~~~~~
@@ -257,17 +263,22 @@ Each clock domain has its own reset. No port accepts a transfer while the
 logic behind it is in reset.
 
 A core reset (``rst_core_n`` low) alone resets the lock, the rule states, the
-configuration registers and the counters, and keeps the SRAM contents. While it
-lasts, ``rx_data`` and ``trig_in`` are ignored and ``tx_data`` and
-``trig_out`` are zero. The core-in-reset flag stays set for 32
-clk_core cycles after the release, and an APB transfer in that time ends with
-an error and does nothing. A transfer in flight when the core reset arrives
-ends with an error; a write that had already reached the core may have taken
+configuration registers and the counters, and keeps the SRAM contents.
+``tx_data`` and ``trig_out`` keep their values for two clk_core edges after
+``rst_core_n`` falls and are zero from the third, and ``rx_data`` and
+``trig_in`` are ignored. The core-in-reset flag ends 36 clk_core cycles after
+``rst_core_n`` rises at the port (two synchronizer stages, two reset-tree
+stages and 32 cycles), and the pclk side sees it end two pclk edges later.
+Until then an APB transfer ends with an error and does nothing. A transfer in
+flight when the core reset arrives ends with an error, unless the core had
+already answered it; a write that had already reached the core may have taken
 effect before the reset cleared it. After the flag clears, the next transfer,
 including one in the first cycle, completes normally.
 
-An APB reset (``preset_n`` low) alone resets the pclk side of the bridge. While
-it lasts ``apb_pready`` is low, so no transfer is accepted or lost at its edge;
+An APB reset (``preset_n`` low) alone resets the pclk side of the bridge.
+``apb_pready`` can still be high in the pclk cycle after the first pclk edge
+after ``preset_n`` falls, and is low from the second edge until the release,
+so no transfer is accepted or lost at the release;
 a transfer that starts in the first pclk cycle after the release, in either
 phase, completes normally. The configuration, the counters and the SRAMs keep
 their contents. A transfer cut off by the APB reset is completed by the core if

@@ -57,7 +57,8 @@ Primitives
 Every primitive has byte 0 equal to BCh, and bytes 3 to 1 give its code. On
 receipt a primitive is recognised by bytes 3 to 1 alone, and byte 0 of the
 slot-0 primitive is restored to BCh. Codes that are not in the table are
-passed on as other primitives.
+passed on as other primitives. The transmitter sends byte 0 of a primitive in
+slots 1 to 3 as BCh, whatever byte 0 it was received or edited with.
 
 ========  ==============  =========================================
 name      dword           use
@@ -89,8 +90,9 @@ g(x) = (x + 1)(x + alpha)(x + alpha^2)(x + alpha^3), and the parity is the
 remainder of the data polynomial times x^4 divided by g(x).
 
 The decoder corrects up to two symbol errors anywhere in the 30 symbols and
-flags a codeword as uncorrectable when it cannot. It corrects the data symbols
-only, since the parity is recomputed on transmission.
+flags a codeword as uncorrectable when it cannot. It finds errors in all 30
+symbols and writes the corrections into the data symbols only, since the
+parity is recomputed on transmission.
 
 Scrambling
 ~~~~~~~~~~
@@ -139,9 +141,20 @@ it. A primitive packet whose control byte marks slot 1 as data cancels it.
 Otherwise the mark is confirmed. The look-ahead bits arrive before the marked
 dword leaves unpack, so it costs no latency.
 
-Known limits of the mark: a mark followed by a whole packet of primitives
-without EOF is taken as the CRC, and a symbol error in the look-ahead bits,
-which the decoder would have corrected, can decide the mark wrongly.
+The look-ahead reads only the header, slot 0 and the control byte, and the
+design decides every mark as described there. This departs from the rule
+above in these known limits of the mark:
+
+- a next packet of primitives only, without EOF, confirms the mark whatever
+  follows it;
+- a next packet of a primitive other than EOF, then a primitive, then data
+  confirms the mark, which the data would cancel;
+- a next packet of SOF followed by data cancels the mark, which the SOF would
+  leave undecided and so confirmed;
+- a next packet with an invalid header confirms the mark, which its
+  error-tagged data dwords would cancel;
+- a symbol error in the look-ahead bits of the next codeword, which the decoder
+  has not corrected yet, can decide the mark wrongly.
 
 Receive path
 ------------
@@ -165,27 +178,29 @@ hunting                      a codeword with an invalid header slips one bit;
                              16 codewords in a row with both headers valid give
                              packet lock
 packet lock                  4 codewords in a row decoded without the
-                             uncorrectable flag give codeword lock; 4 in a row
-                             flagged slip 150 bits, to the other packet phase
+                             uncorrectable flag give codeword lock, the
+                             codeword that gave packet lock counting among
+                             the 4; 4 in a row flagged slip 150 bits, to the
+                             other packet phase
 codeword lock                normal operation
 loss                         4 codewords in a row with an invalid header return
                              to hunting from either lock state; 4 in a row
                              flagged return from codeword lock to packet lock
 ===========================  ==================================================
 
-Counts restart after every slip. The codeword in progress during a slip is not
-judged.
+Counts restart after every slip and every change of state. The codeword in
+progress during a slip is not judged.
 
 Decoding and unpacking
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The decoder computes the four syndromes, solves the key equation directly for
 up to two errors, searches all 30 positions for roots of the error locator,
-finds the error values by Forney's formula and corrects the data symbols. It
-flags the codeword as uncorrectable when the number of roots found differs from
-the locator's degree, and then passes the data uncorrected. Searching all 30
-positions matters: a codeword with one data and one parity error is corrected,
-and a lone parity error is corrected and not flagged.
+finds the error values by Forney's formula and writes them into the data
+symbols. It flags the codeword as uncorrectable when the number of roots found
+differs from the locator's degree, and then passes the data uncorrected.
+Searching all 30 positions matters: a codeword with one data and one parity
+error is corrected, and a lone parity error is found and not flagged.
 
 The descrambler recovers the 256 payload bits of a codeword in one step, with
 the previous codeword's last 58 scrambled payload bits as history.
@@ -208,10 +223,13 @@ offset      frame offset, 0 to 255
 
 The four slots of a packet with an invalid header are taken as data dwords with
 the error tag. Rules do not match dwords with the error tag, and they pass
-unedited. A packet whose dwords are all error-tagged keeps its slots' contents;
-the transmitter sends such a packet, and any packet holding an error-tagged
-dword, with header 00b, so the far end sees the fault that this lane could not
-repair.
+unedited. Only matching is masked: an error-tagged SOF, EOF or data dword acts
+on the frame state, the frame offset and the running CRC by its contents, and
+an IDLE or ALIGN from a flagged codeword is still deletable fill. A packet
+whose dwords are all error-tagged keeps its slots' contents; the transmitter
+sends such a packet, and any packet holding an error-tagged dword, with header
+00b, so the far end sees the fault that this lane could not repair. A fault
+that lay only in fill that the slip FIFO dropped does not reach the far end.
 
 When codeword lock is lost, unpack stops, its frame state is cleared, and the
 dwords already in the pipeline are sent. No EOF is added, so a frame cut by the
@@ -281,8 +299,15 @@ insert   a run of 1 to 8 template dwords is sent before the dword, which follows
 mark     nothing: the fire only counts, arms other rules and pulses triggers
 =======  ======================================================================
 
-A rule that asks for CRC recomputation marks its frame as edited. The CRC update
-then replaces the frame's CRC dword with the CRC of the edited frame.
+The rule whose operation is taken marks its frame as edited when it asks for
+CRC recomputation, and this holds for the mark operation too. A proposal
+dropped for a lower-numbered rule and a refused insert mark nothing. The CRC
+update replaces the CRC dword of a marked frame with the CRC of the edited
+frame.
+
+Frame membership, the fill tag and the CRC update follow the tags that unpack
+gave each dword, not the values that the rules made, so replacing, inserting
+or deleting an SOF, EOF, IDLE or ALIGN changes none of them.
 
 When several rules fire on one dword, the lowest-numbered rule's operation is
 taken and the others are dropped. Every firing rule still counts its fire,
@@ -299,7 +324,8 @@ Inserts
 A template entry is 64 bits: bits 31:0 the dword and bit 32 set for a data
 dword, clear for a primitive. An insert sends entries ``start`` to ``start +
 length - 1`` (modulo 256). An inserted dword takes the anchor dword's in-frame
-state, so data inserted in a frame is part of the frame and its CRC.
+state, so data inserted in a frame is part of the frame and its CRC, and it is
+never deletable fill.
 
 While a run is sent, the dwords behind it wait in an 8-entry skid buffer. An
 insert is in progress from its acceptance until the skid buffer is empty again.
@@ -324,9 +350,13 @@ Slip FIFO
 The slip FIFO, 64 entries in a two-port register file, absorbs the rate
 difference that inserts and packet alignment cause. Its nominal level is the
 8 dwords of one codeword, which it holds just before the packer takes them.
-While its level at the packer's last take exceeds the nominal level, it drops
-deletable fill at its input, one dword for each dword of excess. If it is full
-a dword is lost and counted.
+At each take the excess is the level before the take less 8. The FIFO then
+drops the next deletable fill dwords to reach its input, one for each dword of
+excess, until the next take sets the excess again. The level that the take
+and the insert room check read counts a dword from the second cycle after it
+reaches the FIFO. An accepted insert leaves one empty cycle before its run, so
+at the nominal level the packer also fills one slot with IDLE, which the FIFO
+later drops. If the FIFO is full a dword is lost and counted.
 
 CRC update
 ~~~~~~~~~~
@@ -371,11 +401,12 @@ gained it takes its phase from the receive codeword phase, so the latency is
 fixed. It does so by ending the current codeword early, once, after any whole
 word, and this is the only break in its codeword stream. The scrambler history
 runs on across the break, so the far end cannot descramble the payload of the
-first codeword after it. That codeword carries IDLE, because the first frame
-follows only after this lane's own codeword lock. The far end relocks
-after it before any frame can pass, because codeword lock needs at least 20
+first codeword after it. That codeword carries the first dwords that unpack
+passed after lock (ALIGN on a line whose fill is ALIGN). The far end relocks
+after it before any frame can pass, because codeword lock needs at least 19
 codewords at the far end and the first frame follows only after this lane's own
-codeword lock. While the core is in reset ``tx_data`` is zero.
+codeword lock. During a core reset ``tx_data`` is zero, from the edge given in
+the interface description's Resets.
 
 Budgets
 -------

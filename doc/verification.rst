@@ -98,18 +98,16 @@ and the run fails if a (rule, bit) pair is missing after the eight rounds.
 Fill dropped after an insert
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification does not fix the exact FILL_DROPPED count of an insert. The
+The interface gives L + 1 as the FILL_DROPPED rise of an insert of L dwords on
+a quiet line, and the registers run checks it from what the far end sees. The
 slip FIFO drops one fill dword for each dword of excess. After an insert of
 primitives on a quiet line the excess is the run plus every IDLE that the
 packer sent in place of a dword that the insert still held at the packer's
-take, and how many dwords the insert holds past the take depends on the cycles
-that the insert unit spends on a run, which the specification leaves open. The
-registers run therefore makes those IDLE visible. The line carries ALIGN as its
+take. The registers run makes those IDLE visible. The line carries ALIGN as its
 fill, so that every IDLE at ``tx_data`` comes from the packer, and a rule
 inserts a run of L HOLD primitives on an R_RDY in slot 0 of a codeword, once
 for each L from 1 to 8. FILL_DROPPED is read before each insert and 200 cycles
-after it, and its rise must equal L plus the IDLE seen at the far end, which is
-the tightest count that the specification gives.
+after it, and its rise must equal L plus the IDLE seen at the far end.
 
 Those IDLE must lie in the codeword sent 50 cycles after the insert's own,
 since that take is the only one the insert can make late. The FIFO never drops
@@ -521,17 +519,11 @@ Readings of the specification
 Where the documents leave a choice, the model takes the reading below, and no
 run depends on the other readings.
 
-- CW_CORRECTED counts a codeword whose only error is in a parity symbol.
 - A rule with the mark operation that fires with the lowest number takes the
   dword, so a higher rule's edit on the same dword is dropped. No run has a
   mark rule below another firing rule.
-- A frame is marked for recomputation by any firing rule that asks for it.
-  In every run all rules that fire on one dword ask for it alike.
 - An SOF after a pending CRC mark confirms the mark, as the specification
   settles. No run has one.
-- Error-tagged dwords leave the frame state, the offset and the running CRC
-  unchanged. No run puts an uncorrectable codeword inside a frame.
-- The decoder counters count while the lane hunts.
 - Two transfers whose first four pclk edges fall in the same clk_core cycles,
   counted from a codeword's first bit, act in the same clk_core cycle, and a
   read and a write of one register act in the same cycle of their transfer.
@@ -564,6 +556,16 @@ What is not checked
 - The content of the first transmitted codeword after a break.
 - Frames through a lock loss or a core reset after the cut, and symbol errors
   in the look-ahead bits, which the specification lists as a limit.
+- A corrected symbol error in the last 58 payload bits of a codeword whose CRC
+  mark the look-ahead decides. No run makes one; the receive chain unit bench
+  has two such frames.
+- Two cases in which the model departs from the specification, which no run
+  contains: the model marks a frame for recomputation by any firing rule that
+  asks for it, where only the rule whose operation is taken marks it, and it
+  leaves the frame state, the offset and the running CRC unchanged on
+  error-tagged dwords, where they act by their contents. In every run all
+  rules that fire on one dword ask for recomputation alike, and no
+  uncorrectable codeword or invalid header falls inside a frame.
 - ``apb_prdata`` outside the cycle with ``apb_pready``, and the number of
   wait states of a transfer.
 - The counters beyond the counts a run reaches.
