@@ -135,10 +135,10 @@ update alike.
 The unpack unit decides a mark from the rest of its codeword where it can. For
 a mark with nothing deciding after it in the codeword, it looks ahead at the
 first packet of the next codeword as received, before error correction: its
-header, and the first dword descrambled with the running scrambler history. A
-data packet cancels the mark. A primitive packet whose slot 0 is EOF confirms
-it. A primitive packet whose control byte marks slot 1 as data cancels it.
-Otherwise the mark is confirmed. The look-ahead bits arrive before the marked
+header, and the first dword descrambled with the corrected history of the
+marked dword's codeword. A data packet cancels the mark. A primitive packet
+whose slot 0 is EOF confirms it. A primitive packet whose control byte marks
+slot 1 as data cancels it. Otherwise the mark is confirmed. The look-ahead bits arrive before the marked
 dword leaves unpack, so it costs no latency.
 
 The look-ahead reads only the header, slot 0 and the control byte, and the
