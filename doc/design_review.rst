@@ -51,7 +51,9 @@ lists them).
        decision is made in unpack, before the rules, from the rest of the
        codeword and a look-ahead at the next codeword's first packet (see
        S1).
-     - bench run ``crc``
+     - bench run ``crc``; the receive chain unit bench, with two marks that
+       the look-ahead decides after a corrected error in the marked
+       codeword's last payload bits
    * - R4
      - Taking the transmit phase from the receive phase without a break gave
        a latency of 50 + d cycles (d from 0 to 14); cutting the stream sent a

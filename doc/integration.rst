@@ -96,13 +96,13 @@ The clock
 ---------
 
 The tree runs from the ``clk_core`` pin in six levels of SLVT cells, with the
-21 RTL clock gates as nodes at the fifth and the 270 clock gates that synthesis
+21 RTL clock gates as nodes at the fifth and the 275 clock gates that synthesis
 put on register enables in place of leaves at the sixth (specification,
 section Clock tree). It is built for equal arrival at all registers, and its
 insertion delay is about a quarter of the period. The figures come from the
-own clock report on the routed layout of commit b469f6d (release 1.3 record),
-and the ECO revision keeps the tree. Insertion and skew are taken over the
-13,241 clk_core registers, gated ones included. The mean arrival is the one at
+own clock report on the routed layout of commit 5c96134 (run signoff-6), and
+the ECO revision keeps the tree. Insertion and skew are taken over the
+13,268 clk_core registers, gated ones included. The mean arrival is the one at
 which the port budgets count. The port register farthest from it stands at
 the offset given, which the own report holds to 30 ps (sign-off to 5% of the
 period, 44.4 ps).
@@ -111,14 +111,14 @@ period, 44.4 ps).
 corner  insertion (ps)  skew (ps)  mean arrival  worst port   pclk mean
                                    (ps)          register     arrival (ps)
 ======  ==============  =========  ============  ===========  ============
-SS      197.7 to 240.3  42.6       215.8         +22.0 ps     102.8
-TT      158.7 to 200.7  42.0       175.9         +23.9 ps     79.0
-FF      139.0 to 182.2  43.2       156.1         +25.8 ps     66.1
+SS      193.4 to 245.8  52.4       215.5         +28.1 ps     98.0
+TT      157.4 to 204.8  47.4       175.8         +26.8 ps     71.9
+FF      139.3 to 184.9  45.6       156.1         +26.6 ps     57.8
 ======  ==============  =========  ============  ===========  ============
 
 Release 1.2 had 193.7 to 228.4 ps at SS (skew 34.7 ps, mean 213.3 ps), and
 release 1.1 a tree of nine levels with a mean arrival of 288.2 ps. The skew
-aim of 40 ps at SS is missed by 2.6 ps in this release (open list).
+aim of 40 ps at SS is missed by 12.4 ps on these layouts (open list).
 
 A clock gate stops its registers' clock in the cycles in which none of them
 loads. Every gate passes every edge while ``scan_en`` is high, and the gates
@@ -194,15 +194,14 @@ every cell and net.
 IR drop
 -------
 
-The lane's static drop on the release 1.3 layout (run signoff-5) is 2.11% of
-VDD and 2.16% of VSS, against 3% per rail, at the typical corner on the
-workload (131.1 mW, of which 107.9 mW in the SRAMs, 69.9 mW of it from their
-Liberty views and 38.0 mW stated; about 187 mA at 0.7 V and 4.20 W for 32
+The lane's static drop on the release 1.3 layout (run signoff-6) is 2.09% of
+VDD and 2.14% of VSS, against 3% per rail, at the typical corner on the
+workload (130.9 mW, of which 107.9 mW in the SRAMs, 69.9 mW of it from their
+Liberty views and 38.0 mW stated; about 187 mA at 0.7 V and 4.19 W for 32
 lanes). The worst point lies at the slip FIFO SRAM. Release-3 gave 2.10% and
 2.16% at 136.0 mW. Sign-off fed each net as an ideal supply over its ten M8 pin shapes,
 since the sign-off configuration names no other sources. The ECO revision
-leaves power and drop unchanged (release-3; for release 1.3 see the ECO
-figures of run signoff-5).
+leaves power and drop unchanged (release-3, and signoff-6 for release 1.3).
 
 The top's drop up to the M8 pins adds to the lane's. The top must connect
 every M8 strap of both nets, with V8 cuts wherever its M9 straps cross them,
@@ -276,14 +275,14 @@ also takes the complement of its reset value.
 =======  ========  ===============  =======
 chains   clock     flip-flops each  inverts
 =======  ========  ===============  =======
-0 to 14  clk_core  882 or 883       at 883
+0 to 14  clk_core  884 or 885       at 885
 15       pclk      95               yes
 =======  ========  ===============  =======
 
-The lengths are those of release-3 and of the release 1.3 layouts alike
-(882 to 883 clk_core flip-flops a chain, 95 pclk); the 3,510 registers behind
-the clock gates from synthesis stay on their chains. In its stitching report, chains 3, 7, 11 and 14
-hold 882 and the other clk_core chains 883. The order of every chain is in
+The lengths are those of the release 1.3 layouts of run signoff-6: 884 on
+chains 2, 4, 6, 8, 10, 12 and 14 and 885 on the other clk_core chains
+(release-3 had 882 or 883). The 3,537 registers behind the clock gates from
+synthesis stay on their chains. The order of every chain is in
 the hand-off view ``jam_lane_scan_chains.tsv``, which the ECO keeps. Chain 15
 is shifted by ``pclk`` and must stay on that clock, because the two clocks are
 asynchronous in both modes.
@@ -293,13 +292,13 @@ During shift ``test_mode`` and ``scan_en`` are high, both clocks run at
 mean arrival. Both resets must be held released (high) for the whole shift,
 because in test mode the reset synchronizers pass the reset ports straight to
 the reset trees and a moving reset would clear the chains. Every clock gate,
-the RTL's 21 and the 270 from synthesis, takes its test enable from
+the RTL's 21 and the 275 from synthesis, takes its test enable from
 ``scan_en``, so gated flip-flops shift too; ``scan_en`` must therefore be high
 for every shift edge, and it is timed in shift mode to every scan select and
 gate test enable (4.0 ns budget, both domains). The shift mode's capture
 cycles at 10 ns, with ``scan_en`` low, are timed by the same mode; capture at
 the functional clock is not. On the release 1.3 layouts sign-off gave shift
-setup +509.4 ps at SS and hold +7.0 ps at FF in the base (run signoff-5), and
+setup +499.4 ps at SS and hold +8.0 ps at FF in the base (run signoff-6), and
 the own scan shift simulation passed through all 16 chains on the placed and
 routed base netlists, with its planted faults (a gate's test enable held low
 among them) caught.
@@ -309,7 +308,7 @@ Revisions
 
 Two revisions are delivered. Those of release 1.2 were signed off in the
 release run release-3; those of release 1.3 were signed off whole in run
-signoff-5 at b469f6d, and their release run is still to come. The ECO
+signoff-6 at 5c96134, and their release run is still to come. The ECO
 revision is the production stepping: a script on the base routed layout that
 raises the hold uncertainty to 10 ps at every corner and holds signal nets to
 80 ps of transition, with clock nets at 100 ps. It keeps ports, logic, clock
@@ -319,19 +318,20 @@ timing views and GDS differ. Production takes the ECO revision, and
 engineering samples may take the base.
 
 ==================================  ==================  ==================
-figure (release 1.3, signoff-5)     base                ECO
+figure (release 1.3, signoff-6)     base                ECO
 ==================================  ==================  ==================
 hold uncertainty                    6 ps                10 ps
 signal transition limit             100 ps              80 ps
-setup slack, func SS                +57.7 ps            +59.2 ps
-hold slack, func SS, TT, FF         +18.1, +11.6,       +14.1, +7.6,
-                                    +7.0 ps             +3.0 ps
-instances changed                                       39 (29 resized or
-                                                        swapped, 4 slew
-                                                        buffers added, 6
-                                                        moved)
-instances moved                                         6 (0.008%)
-hold buffer share of cell area                          3.43%, none added
+setup slack, func SS                +63.1 ps            +68.6 ps
+hold slack, func SS, TT, FF         +20.6, +13.5,       +16.6, +9.5,
+                                    +8.0 ps             +4.0 ps
+instances changed                                       25 (14 resized or
+                                                        swapped, 5 slew
+                                                        buffers added, 9
+                                                        moved, some of
+                                                        them resized)
+instances moved                                         9 (0.012%)
+hold buffer share of cell area                          2.57%, none added
 ==================================  ==================  ==================
 
 In release-3 the same figures were +95.0 ps of setup in both, hold of +17.4,
@@ -352,8 +352,8 @@ Hand-off views
 ``make handoff`` writes the base revision's views to ``build/handoff/`` and
 ``make handoff-eco`` the ECO revision's to ``build/handoff/eco/``, each from
 its routed database. ``make signoff`` builds them beside each revision's
-sign-off: those of the release 1.3 layouts were built in run signoff-5 at
-b469f6d, and the release run rebuilds them from a clean checkout. The gated
+sign-off: those of the release 1.3 layouts were built in run signoff-6 at
+5c96134, and the release run rebuilds them from a clean checkout. The gated
 registers appear in the scan chain order like the others; the clock gates are
 on no chain.
 

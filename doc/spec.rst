@@ -492,7 +492,7 @@ edge while the chains shift. Two kinds stand in the tree. The RTL's 21 gates
 stop each rule's match and sequence pipeline while the rule is disabled, and
 the insert path while no insert runs; their enables include the core reset.
 Synthesis puts a gate on each register enable of six registers or more in place
-of the registers' hold multiplexers: 674 gates on 3,510 registers of clk_core.
+of the registers' hold multiplexers: 679 gates on 3,537 registers of clk_core.
 A gated register with a synchronous reset takes its gate's clock whenever the
 reset is asserted, since synthesis forms the enable from the load condition
 and the reset together; a gated register without a reset keeps its value
@@ -532,8 +532,8 @@ ICGx8DC that drives the four to seven leaves of its own registers. The gates
 from synthesis stand in place of leaves. The tree script pools them by enable
 and cuts each pool's registers again by placement into groups of 6 to 16
 within 60 um, one gate to a group at its registers' centre, so that a gate is
-cloned where its registers lie apart: 674 gates from synthesis on 133 enables
-became 270. A gate drives its registers directly and is an ICGx2 for up to
+cloned where its registers lie apart: 679 gates from synthesis on 134 enables
+became 275. A gate drives its registers directly and is an ICGx2 for up to
 eight, an ICGx4 for up to twelve and an ICGx5 above; the DC cells, whose
 latch needs about 60 ps of enable setup against about 37 ps, are not used.
 The script stops on a gate clocked from another gate, a gate that drives

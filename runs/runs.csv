@@ -45,3 +45,5 @@ cts-4-kept,route,45.6,0.0,6.21,,,,,flow (routed; clock report),kept tree at 0110
 final-5,route,49.9,0.0,7.15,0,,11106.3,0.572,flow (routed; clock report),layout of b469f6d (reset exceptions settled; same synthesized netlist): skew 42.6 ps; mean 215.8 ps; port +22.0 ps; no clock pin over 60 ps at TT; 270 enable gates; ECO setup +57.98 hold +3.15 (10 ps) moved 6 (0.008%) hold buffers 3.43%
 signoff-5,final,57.7,0.0,7.0,0,0,10807.3,0.572,make signoff SIGNOFF_FLAGS=--record (layouts of b469f6d),release 1.3 layouts: base 27 passed with rtl failed on a [[retimed]] gap (fixed in f6fb380; rtl then passed on its own); ECO SIGNOFF PASS (29 passed; setup +59.2; hold +3.0 ps at FF with 10 ps); power 131.12 mW (registers 12.24; clock network 8.01); IR 2.11/2.16%; own checks and hand-off views of both passed; record runs/signoff-5.rst
 rtl-1,final,,,,,,,,signoff --only rtl (layout of b469f6d; configuration of f6fb380),rtl check PASS 7 of 7: 2961 of 4198 points on 20000 random cycles; 0 differences in 64 random runs
+final-6,route,62.9,0.0,8.2,0,,11031.4,0.571,flow (routed; clock report),layout of 5c96134 (CRC mark look-ahead descrambled with the corrected history; 34 registers more): skew 52.4 ps; mean 215.5 ps; port +28.1 ps; no clock pin over 60 ps at TT; 275 enable gates; ECO setup +67.87 hold +4.20 (10 ps) moved 9 (0.012%) hold buffers 2.57%
+signoff-6,final,63.1,0.0,8.0,0,0,10732.4,0.571,make signoff SIGNOFF_FLAGS=--record (layouts of 5c96134),base SIGNOFF PASS (28 passed); ECO SIGNOFF PASS (29 passed; setup +68.6; hold +4.0 ps at FF with 10 ps); power 130.86 mW (registers 12.18; clock network 8.05); IR 2.09/2.14%; sign-off skew 54.0 ps; own checks and hand-off views of both passed; record runs/signoff-6.rst

@@ -10,7 +10,7 @@ macros, with clock gates on the register enables.
 ![floorplan as built](doc/jam_lane_floorplan.png)
 
 The picture, drawn by `scripts/floorplan_picture.py` (`make floorplan-picture`)
-from the routed layout of commit b469f6d without its wiring, taps and fillers,
+from the routed layout of commit 5c96134 without its wiring, taps and fillers,
 shows the floorplan as built: the 20 rule SRAMs (blue) in two rows of facing pairs with the logic of
 each pair's two rules in the channel between them, the band between the rows
 that carries the dword broadcast, the template and slip FIFO SRAMs in the east
@@ -39,57 +39,70 @@ clock power, and the ECO and hand-off views on it.
 
 Release 1.3 puts a clock gate from synthesis on every register enable of six
 registers or more, in place of the registers' hold muxes, for less register
-and clock power (`runs/clock-gating-1.rst`, review rows G1 to G15). The RTL is
-unchanged since its freeze. The clock tree takes the gates as leaves, cut by
-placement into groups of 6 to 16 registers, sized ICGx2 to ICGx5 and balanced
-with the leaves on a global route (`runs/cts-4.rst`). Shift mode now times
-`scan_en` to every scan select and gate test enable, and the flow repairs
-hold with `scan_en` free as well. The layouts of commit b469f6d were signed
-off whole in run signoff-5 (`make signoff SIGNOFF_FLAGS=--record`, figures in
-`runs/signoff.csv`); the base passed every check but rtl, whose configuration
-missed two units (fixed in f6fb380, after which the check passed on its own),
-and the ECO revision gave **SIGNOFF PASS** (29 passed), each with its own
-checks and hand-off views passing beside it (`runs/signoff-5.rst`). The
-release run from a clean checkout has not been run yet, so release 1.2
-remains the last release and the target tables below still give release-3.
+and clock power (`runs/clock-gating-1.rst`, review rows G1 to G15). The clock
+tree takes the gates as leaves, cut by placement into groups of 6 to 16
+registers, sized ICGx2 to ICGx5 and balanced with the leaves on a global route
+(`runs/cts-4.rst`). Shift mode times `scan_en` to every scan select and gate
+test enable, and the flow repairs hold with `scan_en` free as well.
 
-| figure | release 1.2 (release-3, b8c8553) | release 1.3 layouts (signoff-5, b469f6d) |
+Its layouts were laid out again for one RTL change: the look-ahead that
+decides a CRC mark at the end of a codeword now descrambles the next
+codeword's first dword with the corrected history of the marked dword's
+codeword, so that a symbol error that the decoder corrected there no longer
+cancels the mark (commit 8412992, 34 registers more, latency unchanged). The
+change is carried by a new layout of the base revision and the ECO rebuilt on
+it, with the committed scripts unchanged; no ECO or metal change of the
+earlier layout was made, so none stays in the tree. The layouts of commit
+5c96134 were signed off whole in run signoff-6 (`make signoff
+SIGNOFF_FLAGS=--record`, figures in `runs/signoff.csv`, record
+`runs/signoff-6.rst`), with the project's own checks and the hand-off views
+passing beside each revision:
+
+    SIGNOFF PASS jam_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jam_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release run from a clean checkout has not been run, so release 1.2
+remains the last release and the target tables further below still give
+release-3.
+
+| figure | release 1.2 (release-3, b8c8553) | release 1.3 layouts (signoff-6, 5c96134) |
 |---|---|---|
-| registers and clock network power, TT workload (aim 20.0 mW) | 16.82 + 8.40 = 25.22 mW | 12.24 + 8.01 = 20.25 mW |
-| total power, TT workload (aim 131.0 mW) | 136.04 mW | 131.12 mW |
-| of it SRAMs (Liberty + stated), other logic | 69.88 + 38.0, 2.94 mW | 69.88 + 38.0, 3.00 mW |
-| clock gates (RTL + from synthesis) | 21 + 0 | 21 + 270 (674 in synthesis) |
-| gated registers; enable registers left with hold muxes | 0; 4,582 | 3,510; 592 + 480 behind RTL gates |
-| synthesized cells, area | 45,812, 7,466.9 um2 | 42,443, 7,197.1 um2 |
-| routed standard cells, area | 71,827, 11,164.4 um2 | 69,384, 10,807.3 um2 |
-| mean clock arrival SS / TT / FF (sign-off) | 214.8 / 175.1 / 155.2 ps | 217.4 / 177.6 / 157.7 ps |
-| skew over the registers at SS, sign-off / own report (aim 40 ps) | 34.2 / 34.7 ps | 44.1 / 42.6 ps |
-| port registers from the mean, worst corner in func (sign-off, bar 44.4 ps; own aim 30 ps) | 16.2 ps | 26.8 ps (FF) |
-| clock pin slew at TT (sign-off registers, 60 ps; own report, every clock pin) | 42.4 ps; none over 60 | 46.8 ps; none over 60 |
-| setup func SS / TT / FF | +95.0 / +152.4 / +178.6 ps | +57.7 / +133.2 / +166.3 ps |
-| hold func SS / TT / FF (6 ps) | +17.4 / +12.0 / +7.4 ps | +18.1 / +11.6 / +7.0 ps |
-| shift mode setup SS / hold FF | +481.5 / +7.4 ps (scan_en held) | +509.4 / +7.0 ps (scan_en timed) |
-| gate enables, worst setup SS / hold FF (routing stage's timer) | | +148.0 / +45.8 ps |
-| SLVT share | 10.4% | 11.9% |
-| static IR drop, VDD / VSS | 2.10% / 2.16% | 2.11% / 2.16% |
+| registers and clock network power, TT workload (aim 20.0 mW) | 16.82 + 8.40 = 25.22 mW | 12.18 + 8.05 = 20.23 mW |
+| total power, TT workload (aim 131.0 mW) | 136.04 mW | 130.86 mW |
+| of it SRAMs (Liberty + stated), other logic | 69.88 + 38.0, 2.94 mW | 69.87 + 38.0, 2.76 mW |
+| clock gates (RTL + from synthesis) | 21 + 0 | 21 + 275 (679 in synthesis) |
+| synthesized cells, area | 45,812, 7,466.9 um2 | 42,531, 7,223.3 um2 |
+| placed standard cells, area | 71,827, 11,164.4 um2 | 67,978, 10,732.4 um2 |
+| mean clock arrival SS / TT / FF (sign-off) | 214.8 / 175.1 / 155.2 ps | 217.7 / 178.0 / 158.2 ps |
+| skew over the registers at SS, sign-off / own report (aim 40 ps) | 34.2 / 34.7 ps | 54.0 / 52.4 ps |
+| port registers from the mean, worst corner in func (sign-off, bar 44.4 ps; own aim 30 ps) | 16.2 ps | 28.9 ps (SS) |
+| clock pin slew at TT (sign-off registers, 60 ps; own report, every clock pin) | 42.4 ps; none over 60 | 43.6 ps; none over 60 |
+| setup func SS / TT / FF | +95.0 / +152.4 / +178.6 ps | +63.1 / +131.2 / +169.0 ps |
+| hold func SS / TT / FF (6 ps) | +17.4 / +12.0 / +7.4 ps | +20.6 / +13.5 / +8.0 ps |
+| shift mode setup SS / hold FF | +481.5 / +7.4 ps (scan_en held) | +499.4 / +8.0 ps (scan_en timed) |
+| gate enables, worst setup SS / hold FF (routing stage's timer) | | +159.2 / +45.9 ps |
+| SLVT share | 10.4% | 9.2% |
+| static IR drop, VDD / VSS | 2.10% / 2.16% | 2.09% / 2.14% |
 | die area | 72,519.4 um2 | 72,519.4 um2 |
-| ECO: setup at SS against its base | +95.0 against +95.0 ps | +59.2 against +57.7 ps |
-| ECO: hold SS / TT / FF (10 ps) | +13.4 / +8.0 / +3.4 ps | +14.1 / +7.6 / +3.0 ps |
-| ECO: instances changed, moved | 21, 4 (0.005%) | 39, 6 (0.008%) |
-| ECO: hold buffers | 2.32% of cell area | 3.43% of cell area (none added by the ECO) |
+| ECO: setup at SS against its base | +95.0 against +95.0 ps | +68.6 against +63.1 ps |
+| ECO: hold SS / TT / FF (10 ps) | +13.4 / +8.0 / +3.4 ps | +16.6 / +9.5 / +4.0 ps |
+| ECO: instances changed, moved | 21, 4 (0.005%) | 25, 9 (0.012%) |
+| ECO: hold buffers | 2.32% of cell area | 2.57% of cell area (none added by the ECO) |
 
-The gates save 4.32 mW in the registers and gates together (82% of the 5.26 mW that
-`runs/enable-gating-1.rst` predicted) and 0.65 mW in the clock buffers, since
-they stand in place of leaves; by unit the saving is in `runs/signoff-5.rst`.
-The hold muxes give back 3,641 synthesized cells and 419 um2. Registers and
-clock network come to 20.25 mW and the total to 131.12 mW, just over the
-aims of 20.0 and 131.0 mW: the 6,090 registers that no gate stops draw 9.02
-of the 12.24 mW of registers. Skew at SS is 42.6 ps by the own report, over
-the 40 ps aim after the trees of `runs/cts-4.rst`. Setup at SS falls from
-+95.0 to +57.7 ps, on paths of the RS decoder and the trigger inputs
-(+59.6 ps), whose capture registers sit in the late north-west of the
-tree. Cells are fewer than the planned 50,000 since the gates replace the
-muxes; RULES is already at 20, the largest count the specification accepts.
+The gates save 4.32 mW in the registers and gates together (82% of the 5.26
+mW that `runs/enable-gating-1.rst` predicted) and 0.65 mW in the clock
+buffers, since they stand in place of leaves; these per-unit figures come
+from the layouts of run signoff-5 (`runs/signoff-5.rst`), which the new
+layouts follow within 0.3 mW. The hold muxes give back 3,641 synthesized
+cells and 419 um2. The total now lies under its 131.0 mW aim, while
+registers and clock network, 20.23 mW, stay over the 20.0 mW aim: the
+registers that no gate stops draw most of the register power. Skew at SS is
+52.4 ps by the own report, over the 40 ps aim, and about 10 ps more than on
+the layouts of signoff-5, since the tree was cut afresh from the new
+placement; the port registers stay within sign-off's bar. Setup at SS is
++63.1 ps against release 1.2's +95.0 ps, on paths of the trigger inputs.
+Cells are fewer than the planned 50,000 since the gates replace the muxes;
+RULES is already at 20, the largest count the specification accepts.
 
 ## Release 1.2: the clock tree rebuilt
 
@@ -243,19 +256,20 @@ layout's repair and clock tree more than by the inverters (`runs/polarity-1.rst`
 
 ## Status
 
-Release 1.3 (register clock gating) is built and signed off whole at commit
-b469f6d (run signoff-5) with the exceptions below; its release run from a
-clean checkout is the next step, after which it replaces release 1.2 in the
-target tables.
+Release 1.3 (register clock gating, with the mended CRC mark look-ahead) is
+built and signed off whole at commit 5c96134 (run signoff-6): both revisions
+give SIGNOFF PASS, and the own checks and hand-off views pass beside each.
+Its release run from a clean checkout is the next step, after which it
+replaces release 1.2 in the target tables.
 
 Closed for release 1.3:
 
-- clock gates inferred by synthesis on every enable of six registers or more
-  (674 gates on 3,510 registers), with the RTL frozen, the pclk registers,
-  the crossing registers and `tx_data` ungated, and no gate behind another;
-  the plan reviewed case by case (review rows G1 to G15);
+- clock gates inferred by synthesis on every enable of six registers or more,
+  with the pclk registers, the crossing registers and `tx_data` ungated, and
+  no gate behind another; the plan reviewed case by case (review rows G1 to
+  G15);
 - the clock tree with the gates in place of leaves, cut by placement and
-  cloned (270 gates), and stopping on a gate behind a gate, a gate that
+  cloned (275 gates), and stopping on a gate behind a gate, a gate that
   drives logic or a test enable not from `scan_en`, each seen to fail on a
   planted case in CI;
 - equivalence from the RTL to both final netlists with the gates read as
@@ -264,31 +278,27 @@ Closed for release 1.3:
   netlists, balanced within 0.1%, with a planted gate test enable held low
   caught;
 - shift mode times `scan_en` to every scan select and gate test enable at
-  10 ns (setup +509.4 ps at SS, hold +7.0 ps at FF), and the flow repairs hold
+  10 ns (setup +499.4 ps at SS, hold +8.0 ps at FF), and the flow repairs hold
   with `scan_en` free;
-- the base revision: every sign-off check passes in signoff-5 but rtl, whose
-  configuration missed two units that now hold complemented registers (see
-  open); setup, hold, port budgets, transition, SLVT (11.9%), IR drop (2.16%)
-  and die area meet their targets;
+- the CRC mark's look-ahead descrambles with the corrected history; the
+  receive chain unit bench has two frames whose CRC ends a codeword with a
+  corrected error in its tail, which failed before the change and pass after
+  it (`runs/signoff-6.rst`);
+- both revisions of the new layouts signed off whole (signoff-6), the rtl
+  check included; total power 130.86 mW, under the 131.0 mW aim;
 - the trigger outputs' repair cost counted (review row F11) and the SRAM
   power figure explained in the integration notes (F10).
 
 Open for release 1.3:
 
-- the whole run signoff-5 failed the base's rtl check on a gap in the
-  sign-off configuration: the polarity step now complements 20 registers of
-  the RS encoder and the CRC update, units that `[[retimed]]` did not list.
-  With both listed (f6fb380) the check passes on the same layout in a run of
-  its own (`--only rtl`: 2,961 of 4,198 points on random cycles, 0
-  differences); the whole run is to be repeated with it.
-- registers and clock network draw 20.25 mW against the 20.0 mW aim, and the
-  total is 131.12 mW against 131.0 mW, after one attempt (gates on enables of
-  six or more); the 6,090 registers that no gate stops draw 9.02 mW
-  (`runs/signoff-5.rst`).
-- skew at SS is 42.6 ps (own report) against the 40 ps aim, after the trees
-  of `runs/cts-4.rst`; the far branches and regions load the centre buffers,
-  which sizing does not undo.
-- setup at SS fell from +95.0 to +57.7 ps (RS decoder and trigger inputs).
+- registers and clock network draw 20.23 mW against the 20.0 mW aim, after
+  one attempt (gates on enables of six or more); the registers that no gate
+  stops draw most of it (`runs/signoff-5.rst`).
+- skew at SS is 52.4 ps (own report; 54.0 ps by sign-off) against the 40 ps
+  aim, after the trees of `runs/cts-4.rst`; the far branches and regions load
+  the centre buffers, which sizing does not undo, and the new layout's tree
+  came out about 10 ps wider than signoff-5's.
+- setup at SS is +63.1 ps against release 1.2's +95.0 ps (trigger inputs).
 - the clock tree stage's stop on an SRAM clock hung on a gate has not been
   seen to fail on a planted case.
 - the release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
@@ -303,10 +313,11 @@ findings F1 to F9 (`doc/design_review.rst`). The figures in the target
 tables come from release-3 unless a row names another run. Later commits
 change only documents and records.
 
-The RTL is frozen at commit 3315df3 (`runs/rtl_freeze.rst`). The only RTL
-change since is the start of the SRAM wrappers' write-data assertions at the
-end of the first reset, which leaves the synthesized netlist unchanged byte for
-byte.
+The RTL is frozen at commit 3315df3 (`runs/rtl_freeze.rst`). Two RTL changes
+came since: the start of the SRAM wrappers' write-data assertions at the end
+of the first reset, which leaves the synthesized netlist unchanged byte for
+byte, and the CRC mark look-ahead's corrected history (8412992), which
+release 1.2 does not have.
 
 Closed:
 
